@@ -1,0 +1,36 @@
+# A placed DEF with known faults, on which the floorplan check must fail:
+# u_set_ram[0] turned to R0 and moved into the decode channel, and rx_data[0]
+# moved from the west edge to the north edge.
+# env: DEF, PLATFORM_DIR, OUT
+
+set lef_dir $::env(PLATFORM_DIR)/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef} {
+  read_lef $lef_dir/$lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+foreach inst [$block getInsts] {
+  if {[regexp {^u_set_ram\\?\[0\\?\]} [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation [expr {[lindex $location 0] + 20 * $dbu}] [lindex $location 1]
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set die [$block getDieArea]
+foreach bpin [[$block findBTerm {rx_data[0]}] getBPins] {
+  set layer [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getTechLayer]
+  foreach box [$bpin getBoxes] {
+    odb::dbBox_destroy $box
+  }
+  set x [expr {[$die xMax] / 2}]
+  odb::dbBox_create $bpin $layer [expr {$x - 12}] [expr {[$die yMax] - 100}] [expr {$x + 12}] [$die yMax]
+}
+
+write_def $::env(OUT)
