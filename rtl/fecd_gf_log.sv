@@ -1,0 +1,29 @@
+module fecd_gf_log (
+  input  logic [7:0] element,
+  output logic [7:0] exponent
+);
+
+  function automatic [7:0] times_alpha(input [7:0] x);
+    times_alpha = {x[6:0], 1'b0} ^ (x[7] ? 8'h1d : 8'h00);
+  endfunction
+
+  // log(0) is set to 255 so that a zero element maps to the parity position
+  function automatic [2047:0] log_table();
+    reg [7:0] x;
+    integer q;
+    begin
+      log_table = '0;
+      log_table[7:0] = 8'hff;
+      x = 8'h01;
+      for (q = 0; q < 255; q = q + 1) begin
+        log_table[8*x +: 8] = q[7:0];
+        x = times_alpha(x);
+      end
+    end
+  endfunction
+
+  localparam logic [2047:0] LOGS = log_table();
+
+  assign exponent = LOGS[8*element +: 8];
+
+endmodule
