@@ -1,0 +1,62 @@
+# Project checks that the sign-off command does not make. The root Makefile
+# includes this file; each target fails when its inputs are missing.
+
+CHECK_THREADS ?= 4
+CHECKS_OUT ?= build/checks
+CHECK_PLATFORM ?= build/platform7
+CHECK_KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_SYNTH ?= build/fecd/synth.v
+CHECK_ROUTED_DEF ?= build/fecd/final.def
+CHECK_GDS ?= build/fecd/final.gds
+CHECK_SPEF_DIR ?= build/signoff/fecd/parasitics
+
+# the routed layout once it exists, else the placed one
+CHECK_DEF ?= $(firstword $(wildcard $(CHECK_ROUTED_DEF)) build/fecd/placed.def)
+CHECK_NETLIST ?= $(firstword $(wildcard build/fecd/final.v) build/fecd/placed.v)
+
+export CHECK_THREADS
+
+.PHONY: checks xcheck xcheck-netlist scan-sim vt-share strap-tracks upper-layers clock-tree clock-tree-placed
+
+checks: xcheck scan-sim vt-share strap-tracks upper-layers clock-tree
+
+# four-state reset check, on the RTL and then on the synthesized netlist
+xcheck:
+	XCHECK_OUT=$(CHECKS_OUT)/xcheck tools/xcheck.sh rtl
+	@if [ -f $(CHECK_SYNTH) ]; then \
+	  XCHECK_OUT=$(CHECKS_OUT)/xcheck tools/xcheck.sh netlist $(CHECK_SYNTH) $(CHECK_PLATFORM); \
+	else \
+	  echo "xcheck: no $(CHECK_SYNTH), so the netlist run was not made"; \
+	fi
+
+xcheck-netlist:
+	XCHECK_OUT=$(CHECKS_OUT)/xcheck tools/xcheck.sh netlist $(CHECK_NETLIST) $(CHECK_PLATFORM)
+
+# shift through every scan chain of the stitched netlist
+scan-sim:
+	SCAN_OUT=$(CHECKS_OUT)/scan tools/scan_sim.sh $(CHECK_NETLIST) $(CHECK_PLATFORM)
+
+# threshold mix, power straps and the two top layers
+vt-share:
+	python3 scripts/vt_share.py $(CHECK_DEF) 25
+
+strap-tracks:
+	python3 scripts/strap_tracks.py $(CHECK_DEF) $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef 20
+
+upper-layers:
+	python3 scripts/upper_layers.py def $(CHECK_ROUTED_DEF) \
+	  $(CHECK_KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(CHECK_PLATFORM)/lef/fakeram_256x128.lef $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
+	@test -n "$(PYTHON_EXE)" || { echo "upper-layers: PYTHON_EXE, the Python with KLayout's module, is not set"; exit 1; }
+	$(PYTHON_EXE) scripts/upper_layers.py gds $(CHECK_GDS) $(CHECK_KIT_PLATFORM)/KLayout/asap7.lyt
+
+# skew and insertion at each corner, on the routed design with signoff's parasitics
+clock-tree:
+	PLATFORM_DIR=$(CHECK_PLATFORM) scripts/clock_tree.sh $(CHECK_ROUTED_DEF) $(CHECK_SPEF_DIR) \
+	  $(CHECKS_OUT)/clock_tree
+
+# the same on the placed design, with estimated wires and no tree yet
+clock-tree-placed:
+	PLATFORM_DIR=$(CHECK_PLATFORM) scripts/clock_tree.sh build/fecd/placed.def estimate \
+	  $(CHECKS_OUT)/clock_tree_placed
