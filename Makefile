@@ -1,0 +1,166 @@
+THREADS := 8
+BUILD := build/fecd
+PLATFORM7 := build/platform7
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+KEYS := $(BUILD)/keys
+SYNTH_DIR := $(BUILD)/synth
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/fecd/base
+REPORTS := $(BUILD)/reports
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/fecd_func.sdc
+SHIFT_SDC := constraints/fecd_shift.sdc
+UNITS := fecd_entry fecd_sched fecd_lane fecd_eed fecd_set_upd fecd_hd_upd fecd_out fecd_regs
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+PLACED_V := $(BUILD)/placed.v
+
+SLOW_LIBS = $(sort $(wildcard $(PLATFORM7)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+                   $(wildcard $(PLATFORM7)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+            $(PLATFORM7)/lib/NLDM/fakeram_256x128.lib $(PLATFORM7)/lib/NLDM/fakeregfile_128x64.lib
+
+include tools/flow.mk
+
+.DEFAULT_GOAL := all
+
+.PHONY: all platform synth floorplan place equiv early check-floorplan check-floorplan-faults check-place-faults feed-points picture test FORCE
+all: place
+
+# A stage is redone when the content of its inputs changes: each key holds a
+# hash of its inputs and is rewritten only when that hash differs, and every
+# stage depends on its key alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# seven-layer platform
+$(KEYS)/platform.key: flow/platform7.tcl FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/platform7.tcl; cd $(KIT_PLATFORM) && find . -type f | sort | xargs sha256sum; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
+$(PLATFORM7)/done: $(KEYS)/platform.key
+	tclsh flow/platform7.tcl $(KIT_PLATFORM) $(PLATFORM7)
+	cp $< $@
+
+platform: $(PLATFORM7)/done
+
+# synthesis
+$(KEYS)/synth.key: $(RTL) tools/synth.tcl tools/flow.mk $(FUNC_SDC) $(KEYS)/platform.key FORCE
+	$(call stamp,$(THREADS) $(UNITS) $(DONT_USE))
+
+$(BUILD)/synth.v: $(KEYS)/synth.key | $(PLATFORM7)/done
+	$(call run_synthesis,$(SYNTH_DIR))
+	cp $(SYNTH_DIR)/synth.v $@
+
+synth: $(BUILD)/synth.v
+
+# floorplan: outline, macros, pins, scan flops, taps and power grid
+$(KEYS)/floorplan.key: $(BUILD)/synth.v flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/scan_walk.tcl \
+                       flow/pdn.tcl flow/write_views.tcl $(FUNC_SDC) $(KEYS)/platform.key FORCE
+	$(call stamp,$(THREADS) $(DONT_USE))
+
+$(BUILD)/floorplan.def: $(KEYS)/floorplan.key
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(ORFS_RESULTS) $(REPORTS)
+	cp $(BUILD)/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS_MAKE) do-1_synth do-floorplan
+	STAGE_DB=$(abspath $(ORFS_RESULTS)/2_floorplan.odb) OUT=$(abspath $(BUILD)/floorplan) \
+	  $(call run_layout_script,flow/write_views.tcl,$(BUILD)/floorplan_views.log)
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
+
+floorplan: $(BUILD)/floorplan.def
+
+# placement through legalization and setup repair, with the scan chains
+# stitched after global placement; the checks fail it on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply, in either mode
+$(KEYS)/place.key: $(BUILD)/floorplan.def flow/config.mk flow/scan_stitch.tcl flow/scan_walk.tcl \
+                   flow/place_repair.tcl flow/timing_by_unit.tcl flow/check_place.tcl flow/report_timing.tcl \
+                   flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,$(THREADS) $(DONT_USE))
+
+$(BUILD)/placed.def: $(KEYS)/place.key
+	$(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	STAGE_DB=$(abspath $(ORFS_RESULTS)/3_place.odb) OUT=$(abspath $(BUILD)/placed) \
+	  $(call run_layout_script,flow/write_views.tcl,$(BUILD)/placed_views.log)
+	cp $(ORFS_RESULTS)/3_place.odb $(BUILD)/placed.odb
+	cp $(ORFS_WORK)/reports/asap7/fecd/base/place_before_repair.rpt $(REPORTS)/
+	for mode in func shift; do \
+	  PLATFORM_DIR=$(abspath $(PLATFORM7)) STAGE_DB=$(abspath $(BUILD)/placed.odb) \
+	  SDC=$(abspath constraints)/fecd_$$mode.sdc REPORT=$(abspath $(REPORTS))/check_place_$$mode.txt \
+	  $(call run_layout_script,flow/check_place.tcl,$(BUILD)/check_place_$$mode.log); \
+	done
+	for mode in func shift; do \
+	  PLATFORM_DIR=$(abspath $(PLATFORM7)) STAGE_DB=$(abspath $(BUILD)/placed.odb) MODE=$$mode \
+	  SDC=$(abspath constraints)/fecd_$$mode.sdc REPORT=$(abspath $(REPORTS))/timing_$$mode.txt \
+	  $(call run_layout_script,flow/report_timing.tcl,$(BUILD)/timing_$$mode.log); \
+	done
+
+place: $(BUILD)/placed.def
+
+# equivalence of the placed netlist and the RTL
+$(KEYS)/equivalence.key: $(RTL) $(BUILD)/placed.def $(EQUIVALENCE_JOB) tools/flow.mk FORCE
+	$(call stamp,$(THREADS))
+
+$(BUILD)/equivalence/passed: $(KEYS)/equivalence.key
+	$(call run_equivalence,$(BUILD)/equivalence)
+	cp $< $@
+
+equiv: $(BUILD)/equivalence/passed
+
+# constraints and taps before routing
+early: $(BUILD)/placed.def
+	signoff run signoff/fecd.toml --early $(BUILD)/placed.def --out $(BUILD)/early
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/placed.def
+	DEF=$(abspath $(BUILD)/placed.def) PLATFORM_DIR=$(abspath $(PLATFORM7)) CONFIG=$(abspath flow/config.mk) \
+	  $(call run_open_script,flow/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+	cat $(BUILD)/check_floorplan.log | grep -E '^(pass|FAIL|check)'
+
+# the same check on a copy of the placed DEF with faults put in, which it must fail
+check-floorplan-faults: $(BUILD)/placed.def
+	DEF=$(abspath $(BUILD)/placed.def) PLATFORM_DIR=$(abspath $(PLATFORM7)) OUT=$(abspath $(BUILD)/placed_faults.def) \
+	  $(call run_open_script,tests/cases/floorplan_faults.tcl,$(BUILD)/floorplan_faults.log)
+	if DEF=$(abspath $(BUILD)/placed_faults.def) PLATFORM_DIR=$(abspath $(PLATFORM7)) CONFIG=$(abspath flow/config.mk) \
+	  $(OPEN_ROAD) -no_splash -threads $(THREADS) -exit flow/check_floorplan.tcl > $(BUILD)/check_floorplan_faults.log 2>&1; \
+	  then echo "the floorplan check passed a faulty layout"; exit 1; fi
+	grep -E '^(FAIL|checks)' $(BUILD)/check_floorplan_faults.log
+
+# the placement checks on constraints with faults put in, which they must fail:
+# rx_rel loses its input delay, and an exception names a pin that does not exist
+check-place-faults: $(BUILD)/placed.def
+	sed -e 's/ rx_rel\[\*\]}\]/}]/' \
+	  -e 's|-from \[get_ports rst_n\]$$|& -to [get_pins {u_rst_sync.no_such_stage/D}]|' \
+	  $(FUNC_SDC) > $(BUILD)/constraints_faults.sdc
+	if PLATFORM_DIR=$(abspath $(PLATFORM7)) STAGE_DB=$(abspath $(BUILD)/placed.odb) SDC=$(abspath $(BUILD)/constraints_faults.sdc) \
+	  REPORT=$(abspath $(REPORTS)/check_place_faults.txt) \
+	  $(PNR_EXE) -no_splash -threads $(THREADS) -exit flow/check_place.tcl > $(BUILD)/check_place_faults.log 2>&1; \
+	  then echo "the placement checks passed faulty constraints"; exit 1; fi
+	grep -c FAIL $(REPORTS)/check_place_faults.txt
+	grep -m 3 FAIL $(REPORTS)/check_place_faults.txt
+
+# supply feed points under the bump pads, for the sign-off configuration
+feed-points: $(BUILD)/floorplan.def
+	DEF=$(abspath $(BUILD)/floorplan.def) PLATFORM_DIR=$(abspath $(PLATFORM7)) OUT=$(abspath flow/feed_points.toml) \
+	  $(call run_open_script,flow/feed_points.tcl,$(BUILD)/feed_points.log)
+
+# placement picture
+picture: $(BUILD)/placed.def
+	DEF=$(abspath $(BUILD)/placed.def) PLATFORM_DIR=$(abspath $(PLATFORM7)) IMAGE=$(abspath runs/placement.png) \
+	  $(call run_open_script,flow/save_image.tcl,$(BUILD)/picture.log)
+
+# testbench and design checks
+test:
+	signoff run signoff/fecd.toml --only lock,design,bench --out $(BUILD)/test
+
+FORCE:
+
+# the project's own checks beside the sign-off command
+-include tools/checks.mk

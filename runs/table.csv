@@ -1,0 +1,19 @@
+run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+01,unrecorded,synthesis,func,,,,,,19875.7,93245
+01,unrecorded,placed,func,-69.9,-1165.5,-7.3,0.0998,,21972,
+01,unrecorded,placed,shift,3415.8,0.0,-7.3,0.0998,,21972,
+02a,unrecorded,synthesis,func,,,,,,19213.5,87374
+02a,unrecorded,placed,func,-32.3,-369.5,-6.7,0.0991,,21256,
+02b,unrecorded,placed,func,-34.0,-153.4,-7.2,0.0991,,21281,
+03,7d8dae6e7613,synthesis,func,,,,,,19350.8,88037
+03,7d8dae6e7613,placed,func,-21.2,-55.6,-9.4,0.0994,,21366,
+03,7d8dae6e7613,placed,shift,3473.6,0.0,-9.4,0.0994,,21366,
+04,67b578389097,synthesis,func,,,,,,19217.9,85336
+04a,67b578389097,placed,func,-73.2,-1337.1,-8.2,0.0991,,21263,
+04a,67b578389097,placed,shift,3479.2,0.0,-8.2,0.0991,,21263,
+04b,67b578389097,placed and setup repaired,func,70.8,0.0,-8.2,0.0991,,,
+04b,67b578389097,placed and setup repaired,shift,3374.0,0.0,-8.2,0.0991,,,
+05,2f525ea4c045,synthesis,func,,,,,,19201.2,84937
+05,2f525ea4c045,placed,func,-9.5,-20.5,,0.0993,,,
+05,2f525ea4c045,placed and setup repaired,func,44.3,0.0,-2.4,0.0993,,21258,
+05,2f525ea4c045,placed and setup repaired,shift,3411.0,0.0,-2.4,0.0993,,21258,
