@@ -150,10 +150,10 @@ def recommend(table):
 
 def main():
     parser = argparse.ArgumentParser(description="delta and flip queue depths against the workload shape")
-    parser.add_argument("--seeds", type=int, default=16)
+    parser.add_argument("--seeds", type=int, default=48)
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--dq", type=int, nargs="+", default=[8, 12, 16])
-    parser.add_argument("--dh", type=int, nargs="+", default=[8, 12, 16])
+    parser.add_argument("--dh", type=int, nargs="+", default=[8, 12, 16, 17])
     parser.add_argument("--ber", type=float, default=6e-3)
     parser.add_argument("--high-ber", type=float, default=1.2e-2)
     parser.add_argument("--jobs", type=int, default=1)

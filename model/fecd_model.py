@@ -8,8 +8,8 @@ SIZE = 128
 EPOCH = 128
 SET_MEMS = 6
 HD_MEMS = 4
-DQ = 8
-DH = 8
+DQ = 16
+DH = 17
 DR = 4
 LANE_AGES = {3: (2, 3, 5), 4: (2, 3, 4, 5)}
 COUNTER_NAMES = (
@@ -136,6 +136,7 @@ class Session:
         self.hd_writes = {}
         self.hd_inflight = [None] * HD_MEMS
         self.mods = {}
+        self.drops = {}
         self.taken_bits = {}
         self.issued = {}
         self.succeeded = {}
@@ -218,6 +219,7 @@ class Session:
             stats["fifo_peak"] = max(stats["fifo_peak"], len(lane.fifo))
         removed = [set() for _ in range(SET_MEMS)]
         mods_now = set()
+        drops_now = set()
 
         # lane slots and update-unit picks
         for s in range(max(1, epoch - 5), epoch):
@@ -264,11 +266,11 @@ class Session:
             read["w"] = (syn, e0, e1)
             true = self.true_syndrome(read["s"], read["c"])
             if syn != true:
-                # a delta dropped for liveness after the read is not a modification, so the result
-                # is not stale although its word misses that flip
+                # a delta dropped for liveness in the cycle after the read is neither forwarded nor
+                # inside the stale window, so the word misses that flip
                 where = ("lane read", self.t0 + t - 2, read["s"], read["c"])
                 if syn ^ self.dropped.get((read["s"], read["c"]), 0) == true:
-                    self.model.retire_hazards.append(where)
+                    read["missed"] = where
                 else:
                     self.model.shadow_mismatch.append(where)
 
@@ -277,8 +279,13 @@ class Session:
         retry_pushes = []
         writebacks = []
         recent_mods = set()
+        recent_drops = set()
         for when in range(t - 4, t):
             recent_mods |= self.mods.get(when, set())
+            recent_drops |= self.drops.get(when, set())
+        # stale only because of a dropped delta
+        only_drops = recent_drops - set().union(*[self.mods.get(when, set()) - self.drops.get(when, set())
+                                                  for when in range(t - 4, t)])
         for lane in self.lanes:
             read = lane.reads.pop(t - 6, None)
             if read is None:
@@ -286,9 +293,12 @@ class Session:
             s, c, w = read["s"], read["c"], read["w"]
             if (s, c) in recent_mods:
                 stats["lane_stale"] += 1
+                self.note_drop_stale(t, "lane", s, c, only_drops)
                 self.note_stale_race(t, s, c, w)
                 writebacks.append((s, c, w))
                 continue
+            if "missed" in read:
+                self.model.retire_hazards.append(read["missed"])
             if w[0] == 0:
                 writebacks.append((s, c, w))
                 continue
@@ -307,6 +317,7 @@ class Session:
             s, c, w = issue
             if (s, c) in recent_mods:
                 stats["eed_stale"] += 1
+                self.note_drop_stale(t, "engine", s, c, only_drops)
             elif not self.live(s, epoch):
                 self.event(t, "dropped_retries")
             else:
@@ -386,8 +397,11 @@ class Session:
                 if self.live(ns, epoch):
                     enqueues.append((ns, comp, delta))
                 else:
+                    # a dropped delta still modifies its component for every stale rule
                     stats["deltas_to_dead_sets"] += 1
                     self.dropped[(ns, comp)] = self.dropped.get((ns, comp), 0) ^ delta
+                    mods_now.add((ns, comp))
+                    drops_now.add((ns, comp))
             if taken["kind"] == "lane":
                 writebacks.append((s, c, (w[0] ^ own, w[1], w[2])))
             else:
@@ -430,9 +444,13 @@ class Session:
             for lane in self.lanes:
                 for entry in lane.fifo:
                     if (entry["s"], entry["c"]) in mods_now:
+                        if not entry["stale"]:
+                            self.note_drop_stale(t, "retry fifo", entry["s"], entry["c"], drops_now)
                         entry["stale"] = True
         self.mods[t] = mods_now
         self.mods.pop(t - 8, None)
+        self.drops[t] = drops_now
+        self.drops.pop(t - 8, None)
         self.taken_bits.pop(t - 8, None)
 
         # delta enqueues
@@ -495,6 +513,11 @@ class Session:
             self.units[ns % SET_MEMS].clean[comp] = False
 
         self.hd_step(t, flips_out, hd_free)
+
+    def note_drop_stale(self, t, kind, s, c, drops):
+        if (s, c) in drops:
+            self.stats["stale_by_drop"] += 1
+            self.model.drop_stales.append((self.t0 + t, kind, s, c))
 
     def note_held(self, t, s, unit, slot):
         # an entry kept back only by the recent-pick rule
@@ -622,6 +645,7 @@ class Model:
         self.merges = []
         self.shadow_mismatch = []
         self.retire_hazards = []
+        self.drop_stales = []
         self.history_blocks = []
         self.commits = []
         self.warnings = []
@@ -631,7 +655,7 @@ class Model:
             "rmw_picks": 0, "rmw_history_blocked": 0, "forwards": 0, "merges": 0,
             "lane_stale": 0, "bdd_fail": 0, "eed_stale": 0, "eed_fail": 0,
             "eed_issued": 0, "retry_stale_discards": 0, "retry_fifo_full": 0,
-            "taken_lane": 0, "deferred_behind_taken": 0, "deferred_flip_room": 0, "deferred_delta_room": 0, "taken_eed": 0, "deltas_to_dead_sets": 0,
+            "taken_lane": 0, "deferred_behind_taken": 0, "deferred_flip_room": 0, "deferred_delta_room": 0, "taken_eed": 0, "deltas_to_dead_sets": 0, "stale_by_drop": 0,
             "deltas_dropped_at_retire": 0, "hd_row_updates": 0,
         }
         self.uncounted_events = []
