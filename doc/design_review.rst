@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it and recomputing its budgets. Each row gives the failing case that
+was shown, its severity (S serious, M minor), the fix now in the specification, and the
+test or run that covers it. The findings were shown by worked cases and arithmetic; the
+last column says what has run since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 34 26
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - DR1
+     - One error per row of every block: the age-2 pass needs 128 lane reads plus 128
+       read-modify-write reads of its own results in 128 cycles, so at least 64 components
+       are bubbled out.
+     - S
+     - A taken result commits its own component by a plain write of the word it read XOR
+       its own delta; lane reads see queued deltas by forwarding; only neighbour deltas use
+       read-modify-write, in slots freed by clean components (update rules 1, 4, 5).
+     - bench run ``workload`` (BUBBLES read as 0); assertion that each lane gets 128 slots
+       in every read frame
+   * - DR2
+     - A delta from the age-5 pass of set 15 in epoch 20 lands in the memory that now holds
+       set 20, and a good bit of B(20) is flipped at age 2.
+     - S
+     - Update units know their set; deltas, results and retries for a set that is not live
+       are dropped, while the bit is still flipped in the store; the queue of the memory
+       that starts forming is emptied.
+     - assertion that only the former writes a memory while its set forms; bench run
+       ``noise`` against the model
+   * - DR3
+     - Bit (121, 122) of B(k) is found by the age-3 lane in component 121 of set *k* and by
+       the age-2 lane in component 122 of set *k* + 1; both flips land and cancel.
+     - S
+     - A result is discarded if a delta for its component was queued after its read, and at
+       most one result is taken a cycle, oldest set first (update rules 2, 3).
+     - bench run ``dr3``, a case made by the model so that two lanes meet on one bit
+   * - DR4
+     - After reset the lanes decode memories that were never written, and the block before
+       the first is taken as zero.
+     - S
+     - A live bit per set gates lanes, retries and update units; the first block after
+       framing only loads the column state and is not sent.
+     - bench run ``core_reset``; the four-state simulation after reset
+   * - DR5
+     - The hold bank's clock gate is closed during reset, so the bank keeps the interrupted
+       block.
+     - S
+     - fecd_clock_gate is enabled while its domain is in reset.
+     - the four-state simulation; bench run ``core_reset``
+   * - DR6
+     - presetn clears the record receiver's last-seen toggle, so a stale record is captured
+       twice after an APB reset; a core reset alone leaves the core on defaults while the
+       registers read back programmed values.
+     - S
+     - Synchronizer stages are not reset; a receiver in reset loads its last-seen toggle
+       from its synchronized request; the register side resends ``CTRL`` after the core
+       leaves reset.
+     - bench runs ``core_reset`` and ``apb_reset``, each with an access in the first cycle
+       after the reset ends
+   * - DR7
+     - At BER 1e-2 a block brings 164 errors and the store's 128 row updates an epoch are
+       exceeded; an overflowing flip queue would lose corrections.
+     - S
+     - A result commits only if its flip and update queues have room, else it is deferred
+       and counted (update rule 6); the design point is BER 6e-3.
+     - bench run ``noise`` at BER 1.2e-2 against the model, with DEFERRED read over APB
+   * - DR8
+     - Deltas d1 and d2 for component 17 are applied by two read-modify-writes that both
+       read the old word, so d1 is lost.
+     - S
+     - Queued deltas for one component are merged; a read-modify-write never starts on a
+       component whose earlier write has not landed (update rule 5); the register file's
+       read during a write returns the old word, as its model states.
+     - bench run ``dr8``, a case with back-to-back deltas to one component
+   * - DR9
+     - With a lane depth of 6, components 121 to 127 of every set get only three passes.
+     - S
+     - The read frame leads the former's frame, so every pass is full and the last commit
+       lands before the output reads.
+     - the slot assertion of DR1; ``FIGURE latency_cycles`` at most 910 in every run
+   * - DR10
+     - The decode channel between the metadata columns is 27 to 38 um wide against 38.5 um
+       needed.
+     - S
+     - The output unit and erasure engine sit above the hard-decision pairs, which are
+       flush with the south and east edges; the bands are derived again from the first
+       placement.
+     - first placement's utilization and congestion; the floorplan check in CI
+   * - DR11
+     - The hard-decision pairs draw 2.3 W/mm2; one feed point per bump gives 3.9% drop.
+     - S
+     - Each bump feeds every M7 strap under its pad, the straps over the pairs use the full
+       20% of tracks, and the drop is derived in the plan before the grid is drawn.
+     - sign-off ``ir`` with the bump feed points as sources
+   * - DR12
+     - About 10,000 hold and scan buffers are needed, against 5,000 budgeted; the typical-only
+       SRAM view hides about 90 ps at SS.
+     - M
+     - The estimate carries 10,000 buffers, the write mask is tied, and SRAM reads are
+       budgeted at 305 ps and marked as estimates.
+     - cell counts after the tree and repair in the runs table
+   * - DR13
+     - An 80 ps skew budget can put the tx_ registers 60 ps from the mean arrival, outside
+       the 30 ps window.
+     - M
+     - Port registers are budgeted within 30 ps of the mean arrival.
+     - sign-off ``clocks``; the project's skew script
+   * - DR14
+     - LANES = 6 needs a seventh live set and 1,024 cycles of latency; LANES = 5 needs an
+       undefined age-1 path.
+     - M
+     - LANES is 3 or 4; elaboration fails for 5 with its own message, and for any value
+       outside 3 to 5.
+     - an elaboration with LANES = 6, seen to fail

@@ -1,0 +1,497 @@
+Simplon-FECD slice
+==================
+
+The slice decodes one interleave of a staircase code at 128 code bits per cycle. Rows of
+128 hard decisions, each with a 2-bit reliability, enter on the west edge at 1.0 GHz. They
+stay in a decoding window of eight blocks while decode lanes iterate over the component
+codewords, and leave on the east edge as 111 information bits per row, 904 cycles later.
+One block of 128 rows enters and one corrected block leaves every 128 cycles.
+
+The block is one flat level, ``fecd``, with ten SRAM macros. Ports and registers are
+specified in *Ports and registers*, and the faults found in the plan, with their fixes and
+tests, in *Design review*.
+
+Code
+----
+
+Blocks B(k) are 128 x 128 bits. Component *j* of set *k* is the 256-bit word formed by
+column *j* of B(k-1) followed by row *j* of B(k). Its bit positions 0 to 127 are rows 0 to
+127 of that column, and positions 128 to 255 are columns 0 to 127 of that row. Every
+component is a codeword of the extended BCH(256,239) code, with *t* = 2 and minimum
+distance 6. In every row, columns 0 to 110 carry information, columns 111 to 126 the BCH
+parity and column 127 the overall parity.
+
+The field is GF(2^8) with the polynomial x^8 + x^4 + x^3 + x^2 + 1, and alpha = x.
+Position *q* < 255 is the field element alpha^q. Position 255 is the overall parity bit and
+has no field element.
+
+The syndrome of a component is 17 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - contents
+   * - [7:0]
+     - S1, the XOR of alpha^q over the set bits *q* < 255
+   * - [15:8]
+     - S3, the XOR of alpha^(3q) over the set bits *q* < 255
+   * - [16]
+     - P, the XOR of all 256 bits
+
+A single bit at *q* therefore has the syndrome syn(q) = {1, alpha^(3q), alpha^q} for
+*q* < 255 and {1, 0, 0} for *q* = 255. Syndromes only change by XOR: flipping bit *q* of a
+component XORs syn(q) into its syndrome.
+
+Reliability 0 is the least reliable. The key of a position is the pair (reliability,
+position), compared in that order. A component's erasures *e0* and *e1* are its two
+smallest keys, so a tie in reliability goes to the lower position, and the column part
+(positions 0 to 127) wins over the row part. They are fixed when the component is formed
+and never change.
+
+Bounded-distance decoding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A decode lane corrects up to two errors from the syndrome alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - syndrome
+     - result
+   * - S1 = 0, S3 = 0
+     - P = 0: no error. P = 1: one error at 255.
+   * - S1 != 0, S3 = S1^3
+     - P = 1: one error at log(S1). P = 0: errors at log(S1) and 255.
+   * - S1 != 0, S3 != S1^3
+     - P = 1 fails. Otherwise K = (S3 + S1^3) / S1^3. If the trace of K is 1 the decoder
+       fails; else y solves y^2 + y = K and the errors are at log(S1 y) and
+       log(S1 y + S1).
+   * - S1 = 0, S3 != 0
+     - fails
+
+Error-and-erasure decoding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A component that fails is retried as one error plus two erasures at *e0* and *e1*. The
+erasure engine tries the four erasure patterns in the order none, *e0*, *e1*, both. For each
+it removes the patterns' syndromes, and takes the first pattern whose remaining syndrome is
+zero or a single error at a position other than *e0* and *e1*. It then flips the pattern's
+erasures and that position, one to three bits in all. Two such solutions would differ by a
+codeword of weight four or less, so the result is unique.
+
+Timing and framing
+------------------
+
+All timing below is counted in core cycles from *t0*, the cycle in which row 0 of the first
+block after framing is on the pins. Row *j* of B(e) is on the pins in cycle 128 *e* + *j*.
+
+Framing, the treatment of missing rows and of ``rx_start`` at a row other than 0, and the
+reset latencies are given in *Ports and registers*. A re-framing row empties the decoding
+window as a core reset does, but keeps counters, pending records and the entry datapath,
+which restarts its column state at row 0 anyway.
+
+Entry
+~~~~~
+
+The entry unit registers each row at the west edge, forms the row's syndrome and its two
+smallest keys, updates 128 column units, and writes the row to the hard-decision store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - row *j* of B(e), on the pins in cycle *T* = 128 *e* + *j*
+   * - *T* + 1
+     - input registers; framing decision in the scheduler
+   * - *T* + 2
+     - missing rows zeroed; column units update; row syndrome and pair trees, first half
+   * - *T* + 3
+     - written to hard-decision memory *j* mod 4, address (*e* mod 8) x 32 + *j* / 4;
+       hold-bank entry *j* selected
+   * - *T* + 4
+     - former combines the hold entry with the row's syndrome and pair
+   * - *T* + 5
+     - component *j* of set *e* written to that set's metadata memory (F = 5)
+
+Each column unit holds a 17-bit syndrome accumulator and a tracker of the column's two
+smallest keys (7-bit row, 2-bit reliability each) in an accumulate bank, and the same fields
+in a hold bank. At row 0 of every block the hold bank takes the accumulate bank, which then
+holds the complete previous block, and the accumulate bank restarts with row 0. The former
+combines hold entry *j*, which is column *j* of B(e-1), with row *j* of B(e), so component
+*j* of set *e* is written F = 5 cycles after its row entered. A component whose syndrome is
+zero is marked clean.
+
+The first block after framing, B(0), only loads the column state. Set 0 is never formed and
+B(0) is never sent, so nothing is assumed of the block before it. The first set formed is
+set 1.
+
+Window
+~~~~~~
+
+Set *e* is formed during epoch *e*. Sets of ages 1 to 5 are live, and each set owns one of
+six 128 x 64 metadata memories, set *s* in memory *s* mod 6. The decode lanes run on read
+frames that lead the former's frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - event
+     - cycles, epoch *e*
+   * - read frame RF(e)
+     - 128 *e* - 2 to 128 *e* + 125; slot *c* is cycle 128 *e* - 2 + *c*
+   * - lane read of component *c*
+     - slot *c*
+   * - forwarding of queued deltas
+     - read + 2
+   * - result and commit decision
+     - read + 6 (128 *e* + 4 + *c*)
+   * - write-back
+     - read + 7 (128 *e* + 5 + *c*), the cycle in which the former writes component *c*
+       of set *e*
+
+The lane's depth from read to write-back is therefore 7, and the read frame leads the
+former's frame by 7 cycles less the former's depth. A set's age at cycle *t* is E(t) - s,
+where E(t) is the read frame that holds *t*. A set is live while its age is 1 to 5 and it
+was formed since framing. Lanes, retries and update units act only on live sets.
+
+The lanes are bound to ages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - LANES
+     - ages decoded
+     - passes per set
+   * - 3
+     - 2, 3, 5
+     - 3
+   * - 4
+     - 2, 3, 4, 5
+     - 4
+   * - 5
+     - 1 to 5, not built
+     - 5
+
+LANES = 5 needs a pass at age 1, which would correct bits of B(e-1) whose column
+syndromes still sit in the former's hold bank. That path is not built, and elaboration
+fails for LANES = 5 with its own message, and for any value outside 3 to 5.
+
+The two epoch boundaries at the end of the age-5 pass of set *e* - 6, and at the start of
+the formation of set *e* in the same memory, fall as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - memory *e* mod 6
+   * - 128 *e* - 3
+     - last read slot of RF(e-1): the age-5 lane reads component 127 of set *e* - 6; last
+       cycle in which its update unit may start a read-modify-write
+   * - 128 *e* - 2
+     - RF(e) starts: set *e* - 6 is no longer live; its delta queue is emptied; deltas,
+       retries and engine results for it are dropped from here on
+   * - 128 *e* + 3
+     - last commit decision of set *e* - 6 (component 127)
+   * - 128 *e* + 4
+     - last write-back of set *e* - 6, and last write of any read-modify-write started in
+       RF(e-1)
+   * - 128 *e* + 5
+     - the former writes component 0 of set *e*; the retiring set's record is taken from
+       the state at the start of this cycle
+   * - 128 *e* + 132
+     - the former writes component 127 of set *e*
+   * - 128 *e* + 133
+     - earliest read-modify-write of set *e*, for the first delta from the age-2 pass of
+       set *e* - 1 (decided in cycle 128 *e* + 132)
+   * - 128 *e* + 254
+     - the age-2 lane reads component 0 of set *e*
+
+So only the former writes a memory while its set forms, and every pass is full: the lane of
+every age reads or skips all 128 components of its set in every read frame.
+
+Update rules
+~~~~~~~~~~~~
+
+Each metadata memory has one set update unit, which owns its write port. A word holds the
+syndrome in bits [16:0], *e0* in [24:17] and *e1* in [32:25]; the rest is zero. Each unit
+keeps a clean bit for each component, set when a write leaves its syndrome zero, and
+cleared when a write leaves it non-zero or a delta for it is queued.
+
+A memory read in a cycle returns the word before that cycle's write, and a write is seen by
+reads in later cycles.
+
+1. The lane skips a component that is clean. Otherwise it reads it. Two cycles later the
+   unit's queued delta for that component, if any, is XORed into the word read and removed
+   from the queue (forwarding).
+2. A lane result is stale, and is not taken, if its component was modified in the four
+   cycles from forwarding to the cycle before its decision. Modifications are the deltas
+   queued by a taken result and the component that the taken result commits itself.
+3. At most one result that flips bits is taken in a cycle. Candidates are taken oldest set
+   first, a lane's result before the erasure engine's for the same set, and the first
+   candidate with room is taken. Every other candidate is deferred and counted, and its
+   component is decoded again in its set's next pass.
+4. A taken lane result commits its own component by a plain write of the word it read,
+   XOR its own delta, which leaves the syndrome zero. Every other lane read is written back
+   unchanged, with the forwarded deltas, one cycle after its decision. An engine result
+   commits its own component through its own update queue.
+5. Neighbour deltas are applied by read-modify-write in read slots that the lane leaves
+   free. A queued delta for a component is merged into the queue's entry for it. A
+   read-modify-write reads in its slot and writes seven cycles later, in the write slot that
+   the lane did not use. It never starts on a component within seven slots of the lane's
+   current slot, or on one whose earlier read-modify-write has not yet written, so it never
+   overlaps a lane's read of the same word.
+6. A result commits only if the flip queues and the neighbour update queues that it needs
+   have room, counted from the queues' state at the start of the cycle. When an update
+   queue holds six or more of its eight entries and the lane wants to read, the unit takes
+   the read slot (a bubble, counted) if it has a delta that it may apply.
+
+A flip at position *q* of component *c* of set *s* changes bit (row *q*, column *c*) of
+B(s-1) and sends syn(128 + *c*) to component *q* of set *s* - 1 if *q* < 128, and changes
+bit (row *c*, column *q* - 128) of B(s) and sends syn(*c*) to component *q* - 128 of set
+*s* + 1 otherwise. Deltas addressed to a set that is not live are dropped, but the bit is
+still flipped in the hard-decision store.
+
+Rule 5 replaces forwarding from an update unit's write in flight to a following read of
+the same word: the following read waits instead. It costs nothing at the design point,
+where a unit has many free slots, and it removes the comparators of forwarding.
+
+Retries
+~~~~~~~
+
+A lane whose decoder fails pushes the component, with the word it read, into its own retry
+queue of four entries (full: the retry is dropped and counted). An entry becomes stale when
+its component is modified. Each cycle the erasure engine discards stale heads and heads of
+sets that are no longer live (counted as dropped), and takes the head of the oldest set. Its
+result is decided four cycles later under the rules above.
+
+Hard-decision store and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four 256 x 128 single-port memories hold eight block slots. Row *j* of B(e) is in memory
+*j* mod 4 at address (*e* mod 8) x 32 + *j* / 4. Relative to *t0*, memory *m* is written by
+the entry in cycles *m* + 3 (mod 4), read by the output in cycles *m* + 1, and free in
+cycles *m* and *m* + 2, where the hard-decision update reads and writes back one row.
+The store can therefore apply 128 row updates an epoch.
+
+Each memory has a flip queue of eight entries (block slot, row, column). In its read cycle
+the update takes the lowest-numbered entry, gathers every entry for the same row into one
+mask, reads the row, and writes it back XOR the mask two cycles later.
+
+Row *j* of B(e-7) is read in cycle 128 *e* + *j* + 5, after the last age-5 commit of set
+*e* - 6 (cycle 128 *e* + 3). The output XORs into it every flip still queued for that row
+and the mask of a read-modify-write of the row in flight, and removes those entries. It
+registers the row twice and drives ``tx_data`` in cycle 128 *e* + *j* + 8. The latency is
+therefore
+
+   7 x 128 + F + 3 = 896 + 5 + 3 = 904 cycles,
+
+within the 910 that the specification allows. The output read runs in every epoch, so it
+also clears the flips of blocks that are not sent.
+
+Records
+~~~~~~~
+
+When a set retires, its record holds the number of components that are not clean and the
+retries issued and taken for it. Records and the event counts travel to the register side
+as described in *Ports and registers*.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 28 44
+
+   * - clock
+     - port
+     - period
+     - relation
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - core
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - asynchronous to ``clk``
+
+Scan flops in this library have no asynchronous reset, so every flop uses a synchronous
+reset or none. Datapath flops that are written before they are read, such as the column
+banks and the pipelines behind a valid bit, have no reset. ``rst_n`` and ``presetn`` each
+enter a two-flop synchronizer in their own domain, and ``scan_mode`` holds the synchronized
+resets inactive. A clock gate is enabled while its domain is in reset, so every flop behind
+it sees the reset.
+
+The records cross from ``clk`` to ``pclk`` by a toggle handshake with held data, and
+``CTRL`` crosses back the same way. Synchronizer stages are not reset. A receiver in reset
+loads its last-seen toggle from its synchronized request, so a reset of one side never
+makes a false transfer. The register side sends ``CTRL`` again when it sees the core leave
+reset.
+
+There are 16 scan chains. Chains 0 to 14 hold the ``clk`` domain and are balanced within
+10%. Chain 15 holds the ``pclk`` domain. No chain ends on a synchronizer's first stage.
+Clock gates take ``scan_en`` on their test enable. The two modes are ``func`` and
+``shift``; in ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high.
+
+The block is one level, so flat timing across a hierarchy does not apply: its own timing
+is the flat timing.
+
+Sizes and margins
+-----------------
+
+Queue depths
+~~~~~~~~~~~~
+
+The queues are sized at the design point, a channel BER of 6e-3 (about 98 errors a block).
+The rates below were measured with the reference model over 48 streams of 24 noisy blocks,
+in epochs 6 to 24 of each (912 epochs, ``python3 model/depth_study.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - rate
+     - mean
+     - 99th percentile
+     - max
+   * - flips per epoch
+     - 104.3
+     - 132
+     - 139
+   * - flips per hard-decision memory per epoch
+     - 26.1
+     - 39
+     - 49
+   * - row updates per hard-decision memory per epoch (32 possible)
+     - 21.6
+     - 31
+     - 32
+   * - deltas into the set of age 1
+     - 62.1
+     - 83
+     - 89
+   * - deltas into the set of age 2
+     - 17.0
+     - 29
+     - 37
+   * - deltas into the set of age 3
+     - 21.0
+     - 39
+     - 48
+   * - retries pushed per epoch
+     - 12.2
+     - 27
+     - 36
+
+The store applies on average 67% of its row updates, under the 80% of the architecture, but
+single memories saturate in bursts, so the flip queue needs depth rather than rate. The
+delta queue fills when a lane takes most read slots of its set. The smallest depths at
+which no stream showed a bubble or a deferral for lack of room are 16 entries for each
+delta queue and 17 for each flip queue (a delta queue peaked at 12, a flip queue at 16).
+At these depths the deferrals left are those of the single commit slot: about 12% of
+commit decisions see more than one candidate, and about 200 results a stream of 24 blocks
+are deferred to the next pass. The retry queues peak at 2 of their 4 entries. At
+1.2e-2, twice the design point, the store saturates (31.6 of 32 row updates an epoch),
+results are deferred for lack of room and bubbles appear, as the review expects.
+
+Lanes
+~~~~~
+
+The first synthesis (run 01) gave about 85,000 to 93,000 cells, of which 17,587 are
+registers. The lane count moves the size little in this design: a lane with its decoder is
+about 1,800 cells, and one retry queue and one arbiter input go with it. The set update
+units (about 34,000 cells) and the entry (about 27,000) set the size. LANES = 3 would save
+about 3,000 cells, 3% of the block, and leaves it far from the estimate of 50,000 that the
+plan started from. It costs decoding margin, which the model shows on four streams at the
+design point (``python3 model/lanes_study.py``, seeds 2, 5, 9 and 13 of the workload shape): with LANES = 3, 4 bits stay wrong
+in blocks 8 to 19, in steady state; with LANES = 4 none do. Both leave 1 to 3 bits wrong in
+B(1), next to the first block after framing, whose bits only one formed component protects.
+LANES stays 4.
+
+Buffer budget
+~~~~~~~~~~~~~
+
+The memories have 1,416 input pins, of which the 384 write-mask pins of the metadata
+memories are tied. The other 1,032 need about 50 ps of hold at every corner, about five
+delay buffers each, so about 5,000 buffers. Scan chains join neighbouring flops with almost
+no logic between them; on this library about one hold buffer is needed for every four scan
+flops, so about 4,400 for 17,587 flops. With the clock tree the budget is about 10,000
+cells over the synthesized netlist.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle sized at 50% utilization from the first synthesis: 12,721
+um2 of cells and 7,303 um2 of memories give a core of 253.152 x 157.680 um and a die of
+257.472 x 162.000 um. Data flows from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - band (west to east)
+     - width (um)
+     - contents
+   * - entry
+     - 64.2
+     - input registers, row trees, 128 column units in pin order from north to south
+   * - metadata column A
+     - 8.4
+     - memories 0 to 2, pins facing east
+   * - decode channel
+     - 85.2
+     - lanes, set update units, commit arbiter, scheduler, registers
+   * - metadata column B
+     - 8.4
+     - memories 3 to 5, pins facing west
+   * - hard-decision pairs
+     - 87.0
+     - four memories flush with the south and east edges, in two mirrored pairs with a
+       10 um pin channel each; the erasure engine, flip queues and output unit above them
+
+The width west of the hard-decision band, less the metadata columns, is shared between
+the entry band and the decode channel in proportion to their units' cell area in the
+first synthesis (4,532 um2 against 6,014 um2). The metadata columns are 109 um tall and
+centred. Macros are placed by queries on their instance names, on the placement grid.
+The rx_ pins take the west edge in column order, each data bit beside its reliability, the
+tx_ pins the east edge above the hard-decision memories, APB and scan pins the north edge,
+and clk and rst_n the north-east corner.
+
+Clock tree
+----------
+
+The clock enters on the north edge at the north-east corner. A buffered trunk carries it
+to the centroid of the sinks, which lies west of centre because of the column units, an
+H-tree of four taps feeds leaf trees built with a skew bound, and the memories' clock pins
+join the register tree after it is built. The budget is 350 ps of insertion from the pin
+(about 150 ps trunk, 80 ps H-tree, 120 ps leaves) and 80 ps of skew. The port registers
+sit at the two ends of the die, the input registers on the west edge farthest from the
+pin, and their leaves are balanced to within 30 ps of the mean arrival, the window that
+sign-off allows for port registers on this kit.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, and straps on M5, M6 and M7, each using at most 20% of that
+layer's tracks. M5 straps pass over the macros to reach their M4 supply pins. The supply is
+fed from bump cells on M7, one grid for each rail at a 50 um pitch, with the VDD and VSS
+grids offset by half a pitch. Each bump feeds every M7 strap under its 16 um pad.
+
+The static drop is derived for the hard-decision pairs, which draw the most. Their 16 mW
+over four memories of 1,405 um2 and two 10 um pin channels (7,300 um2) is 2.2 W/mm2, or
+3.5 uA/um2 on each rail at 0.63 V. With a rail's M7 straps covering 8.75% of the tracks
+(half of 17.5%) at 0.4 ohm a square, a strap fed at both ends 50 um apart drops
+J x R x L^2 / (8 f) = 5.0 mV at its middle. The M6 straps (9.6% of the tracks for each
+rail, 0.38 ohm a square) spread the current across the 34 um between the pads for another
+2.0 mV, and the rails and vias add about 1 mV. The drop is therefore about 8 mV, 1.3% of
+the supply, against 3% allowed. One feed point a bump would concentrate the current into
+single straps and roughly triple the M7 term, which is why every strap under a pad is fed.
+The figures are estimates from sheet resistances; sign-off's drop analysis at the
+workload's power decides.
