@@ -111,7 +111,7 @@ module fecd #(
   logic [197:0]         upd_word6;
   logic [767:0]         upd_clean;
   logic [5:0]           upd_wr;
-  logic [5:0]           upd_wr_old;
+  logic [41:0]          upd_wr_comp;
   logic [5:0]           upd_wr_new;
 
   logic [3:0]           bnd_enq;
@@ -150,7 +150,7 @@ module fecd #(
   logic [8:0]           hd_flip_blk;
   logic [20:0]          hd_flip_row;
   logic [20:0]          hd_flip_col;
-  logic [15:0]          hd_free;
+  logic [19:0]          hd_free;
 
   logic                 rec_valid;
   logic [7:0]           rec_fail;
@@ -190,7 +190,7 @@ module fecd #(
     .upd_bubble(upd_bubble),
     .upd_clean(upd_clean),
     .upd_wr(upd_wr),
-    .upd_wr_old(upd_wr_old),
+    .upd_wr_comp(upd_wr_comp),
     .upd_wr_new(upd_wr_new),
     .bnd_enq(bnd_enq),
     .bnd_mod(bnd_mod),
@@ -333,7 +333,7 @@ module fecd #(
       .word6(upd_word6[33 * m +: 33]),
       .clean(upd_clean[128 * m +: 128]),
       .wr(upd_wr[m]),
-      .wr_old(upd_wr_old[m]),
+      .wr_comp(upd_wr_comp[7 * m +: 7]),
       .wr_new(upd_wr_new[m]),
       .ram_ren(set_ren[m]),
       .ram_raddr(set_raddr[7 * m +: 7]),

@@ -66,8 +66,8 @@ module fecd_col_unit (
   end
 
   // hold bank
-  // it keeps the complement because the kit's flip-flops only have an inverted output, so the
-  // copy from the accumulate bank needs no inverter
+  // it keeps the complement because the kit's flip-flops only have an inverted output, so that
+  // the copy from the accumulate bank needs no inverter
   always_ff @(posedge hold_clock) begin
     hold_complement <= ~{second_row, second_rel, first_row, first_rel, parity, s3, s1};
   end

@@ -9,7 +9,7 @@ module fecd_commit #(
   input  logic [2:0]             ep_block,
   input  logic [7:0]             live_age,
   input  logic [17:0]            upd_free,
-  input  logic [15:0]            hd_free,
+  input  logic [19:0]            hd_free,
   input  logic [16:0]            lane_delta_next,
   input  logic [16:0]            lane_delta_prev,
 
@@ -173,7 +173,7 @@ module fecd_commit #(
         for (int f = 0; f < 3; f++) begin
           need = need + 2'(flip_valid[k][f] & (flip_row[k][f][1:0] == 2'(m)));
         end
-        hd_room = hd_room & ({2'd0, need} <= hd_free[4*m +: 4]);
+        hd_room = hd_room & ({3'd0, need} <= hd_free[5*m +: 5]);
       end
       room[k] = hd_room;
       room[k] = room[k] & queue_room(live_age[age[k] + 3'd1], free_flags[age[k] + 3'd1], older_count);
@@ -239,7 +239,8 @@ module fecd_commit #(
       bnd_dist[21 +: 7] = bnd_dist[21 +: 7] | ((comp[k] - slot) & {7{select[k]}});
       bnd_delta[51 +: 17] = bnd_delta[51 +: 17] | (own_delta[k] & {17{select[k]}});
     end
-    bnd_mod[2:0] = bnd_enq[2:0];
+    // a delta dropped because its set is not live still modifies that set's component
+    bnd_mod[2:0] = hd_flip_en;
     bnd_enq[3] = select[E];
     bnd_mod[3] = |select;
   end

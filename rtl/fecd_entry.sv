@@ -61,8 +61,8 @@ module fecd_entry (
     e1_rel <= rx_rel;
   end
 
-  // row stage (E2), qualified by the scheduler in the same cycle
-  // it keeps the complement, like the hold bank, to save an inverter per bit
+  // row stage (E2)
+  // it keeps the complement, as the hold bank does, so that the copy from E1 needs no inverter
   logic [127:0] e2_data_complement;
   logic [255:0] e2_rel_complement;
   logic [255:0] e2_rel;
@@ -145,7 +145,7 @@ module fecd_entry (
     );
   end
 
-  // hold bank read (E3), one-hot select and an OR tree for each field bit
+  // hold bank read (E3)
   logic [127:0] row_select;
   logic [34:0]  hold_read;
   logic [34:0]  e4_hold;

@@ -13,7 +13,7 @@ module fecd_hd_upd (
   input  logic [8:0]   hd_flip_blk,
   input  logic [20:0]  hd_flip_row,
   input  logic [20:0]  hd_flip_col,
-  output logic [15:0]  hd_free,
+  output logic [19:0]  hd_free,
 
   input  logic         out_rd,
   input  logic [6:0]   out_row,
@@ -28,7 +28,7 @@ module fecd_hd_upd (
   input  logic [511:0] ram_rdata
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 17;
   localparam int INFO = 111;
 
   // xor of one-hot columns, information columns only
@@ -45,10 +45,10 @@ module fecd_hd_upd (
     end
   endfunction
 
-  function automatic logic [3:0] count_ones(input logic [DEPTH-1:0] bits);
+  function automatic logic [4:0] count_ones(input logic [DEPTH-1:0] bits);
     count_ones = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      count_ones = count_ones + {3'b000, bits[k]};
+      count_ones = count_ones + {4'b0000, bits[k]};
     end
   endfunction
 
@@ -56,7 +56,7 @@ module fecd_hd_upd (
   logic [3:0][DEPTH-1:0]      entry_valid;
   logic [3:0][DEPTH-1:0][7:0] entry_addr;
   logic [3:0][DEPTH-1:0][6:0] entry_col;
-  logic [3:0][3:0]            free_count;
+  logic [3:0][4:0]            free_count;
 
   assign hd_free = free_count;
 
@@ -78,31 +78,42 @@ module fecd_hd_upd (
   assign pick_mem = out_row[1:0] + 2'd1;
   assign read_addr = {out_slot, out_row[6:2]};
 
-  // read-modify-write pick and output match, for every queue at once
-  logic [3:0][7:0]       pick_addr;
-  logic [3:0][DEPTH-1:0] pick_match;
-  logic [3:0][DEPTH-1:0] read_match;
+  // read-modify-write pick and output match
+  // each cycle picks from one queue and reads from another, so one matcher of each kind
+  // serves all four queues once the queue of the phase is selected
+  logic [DEPTH-1:0]      pick_queue_valid;
+  logic [DEPTH-1:0][7:0] pick_queue_addr;
+  logic [DEPTH-1:0]      read_queue_valid;
+  logic [DEPTH-1:0][7:0] read_queue_addr;
+  logic                  pick_any;
+  logic [7:0]            pick_addr;
+  logic [DEPTH-1:0]      pick_match;
+  logic [DEPTH-1:0]      read_match;
   logic [3:0]            pick_here;
   logic [3:0]            read_here;
 
+  assign pick_queue_valid = entry_valid[pick_mem];
+  assign pick_queue_addr = entry_addr[pick_mem];
+  assign read_queue_valid = entry_valid[read_mem];
+  assign read_queue_addr = entry_addr[read_mem];
+
   always_comb begin : match
-    logic seen;
+    pick_any = 1'b0;
+    pick_addr = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (pick_queue_valid[k] && !pick_any) begin
+        pick_addr = pick_queue_addr[k];
+      end
+      pick_any = pick_any | pick_queue_valid[k];
+    end
+
+    for (int k = 0; k < DEPTH; k++) begin
+      pick_match[k] = pick_queue_valid[k] & (pick_queue_addr[k] == pick_addr);
+      read_match[k] = read_queue_valid[k] & (read_queue_addr[k] == read_addr);
+    end
+
     for (int m = 0; m < 4; m++) begin
-      seen = 1'b0;
-      pick_addr[m] = '0;
-      for (int k = 0; k < DEPTH; k++) begin
-        if (entry_valid[m][k] && !seen) begin
-          pick_addr[m] = entry_addr[m][k];
-        end
-        seen = seen | entry_valid[m][k];
-      end
-
-      for (int k = 0; k < DEPTH; k++) begin
-        pick_match[m][k] = entry_valid[m][k] & (entry_addr[m][k] == pick_addr[m]);
-        read_match[m][k] = entry_valid[m][k] & (entry_addr[m][k] == read_addr);
-      end
-
-      pick_here[m] = out_rd & (pick_mem == 2'(m)) & seen;
+      pick_here[m] = out_rd & (pick_mem == 2'(m)) & pick_any;
       read_here[m] = out_rd & (read_mem == 2'(m));
     end
   end
@@ -133,19 +144,19 @@ module fecd_hd_upd (
   logic [3:0][2:0][DEPTH-1:0] take;
   logic [3:0][DEPTH-1:0]      valid_next;
   logic [3:0][1:0]            enqueue_count;
-  logic [3:0][3:0]            free_next;
+  logic [3:0][4:0]            free_next;
 
   always_comb begin : allocate
     logic [DEPTH-1:0]  open;
     logic              seen;
-    logic [3:0][3:0]   free_choice;
+    logic [3:0][4:0]   free_choice;
     for (int m = 0; m < 4; m++) begin
       remove[m] = '0;
       if (pick_here[m]) begin
-        remove[m] = pick_match[m];
+        remove[m] = pick_match;
       end
       if (read_here[m]) begin
-        remove[m] = read_match[m];
+        remove[m] = read_match;
       end
       keep[m] = entry_valid[m] & ~remove[m];
 
@@ -173,7 +184,7 @@ module fecd_hd_upd (
 
       // flips arrive late in the cycle, and only the final select waits for them
       for (int n = 0; n < 4; n++) begin
-        free_choice[n] = count_ones(~keep[m]) - 4'(n);
+        free_choice[n] = count_ones(~keep[m]) - 5'(n);
       end
       free_next[m] = free_choice[enqueue_count[m]];
     end
@@ -182,7 +193,7 @@ module fecd_hd_upd (
   always_ff @(posedge clk) begin
     if (flush) begin
       entry_valid <= '0;
-      free_count <= {4{4'(DEPTH)}};
+      free_count <= {4{5'(DEPTH)}};
     end else begin
       entry_valid <= valid_next;
       free_count <= free_next;
@@ -207,12 +218,13 @@ module fecd_hd_upd (
   end
 
   // read-modify-write pipeline, one memory per stage
+  // the columns of the matched entries are read again in the next cycle: those slots were
+  // valid, so no flip can have been written into them in between
   logic [3:0][127:0]     read_words;
   logic                  rmw_read_valid;
   logic [1:0]            rmw_read_mem;
   logic [7:0]            rmw_read_addr;
   logic [DEPTH-1:0]      rmw_read_match;
-  logic [DEPTH-1:0][6:0] rmw_read_cols;
   logic                  rmw_write_valid;
   logic [1:0]            rmw_write_mem;
   logic [7:0]            rmw_write_addr;
@@ -232,30 +244,27 @@ module fecd_hd_upd (
 
   always_ff @(posedge clk) begin
     rmw_read_mem <= pick_mem;
-    rmw_read_addr <= pick_addr[pick_mem];
-    rmw_read_match <= pick_match[pick_mem];
-    rmw_read_cols <= entry_col[pick_mem];
+    rmw_read_addr <= pick_addr;
+    rmw_read_match <= pick_match;
     rmw_write_mem <= rmw_read_mem;
     rmw_write_addr <= rmw_read_addr;
-    rmw_write_data <= read_words[rmw_read_mem][INFO-1:0] ^ column_mask(rmw_read_match, rmw_read_cols);
+    rmw_write_data <= read_words[rmw_read_mem][INFO-1:0] ^ column_mask(rmw_read_match, entry_col[rmw_read_mem]);
   end
 
   // output merge
   logic [1:0]            merge_mem;
   logic [DEPTH-1:0]      merge_match;
-  logic [DEPTH-1:0][6:0] merge_cols;
   logic                  merge_forward;
 
   // a pick of the same row one cycle earlier is still in flight, so its write data replaces the read
   always_ff @(posedge clk) begin
     merge_mem <= read_mem;
-    merge_match <= out_rd ? read_match[read_mem] : '0;
-    merge_cols <= entry_col[read_mem];
+    merge_match <= out_rd ? read_match : '0;
     merge_forward <= out_rd & rmw_read_valid & (rmw_read_addr == read_addr);
   end
 
   assign out_data = merge_forward ? rmw_write_data : read_words[merge_mem][INFO-1:0];
-  assign out_mask = column_mask(merge_match, merge_cols);
+  assign out_mask = column_mask(merge_match, entry_col[merge_mem]);
 
   // memory ports
   logic [3:0] entry_here;
@@ -272,7 +281,7 @@ module fecd_hd_upd (
       if (entry_here[m]) begin
         ram_addr[8 * m +: 8] = {write_slot, hdw_row[6:2]};
       end else if (pick_here[m]) begin
-        ram_addr[8 * m +: 8] = pick_addr[m];
+        ram_addr[8 * m +: 8] = pick_addr;
       end else if (write_here[m]) begin
         ram_addr[8 * m +: 8] = rmw_write_addr;
       end else begin
@@ -289,8 +298,8 @@ module fecd_hd_upd (
     if (!flush) begin
       for (int m = 0; m < 4; m++) begin
         assert ({2'b00, entry_here[m]} + {2'b00, pick_here[m]} + {2'b00, read_here[m]} + {2'b00, write_here[m]} <= 3'd1);
-        assert ({2'b00, enqueue_count[m]} <= free_count[m]);
-        assert (free_count[m] == 4'(DEPTH) - count_ones(entry_valid[m]));
+        assert ({3'b000, enqueue_count[m]} <= free_count[m]);
+        assert (free_count[m] == 5'(DEPTH) - count_ones(entry_valid[m]));
       end
       if (hdw_en && out_rd) begin
         assert (hdw_row[1:0] == out_row[1:0] + 2'd2);

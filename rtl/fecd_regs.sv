@@ -16,8 +16,8 @@ module fecd_regs (
 
   input  logic        rec_valid,
   input  logic [7:0]  rec_fail,
-  input  logic [7:0]  rec_retry_issued,
-  input  logic [7:0]  rec_retry_ok,
+  input  logic [9:0]  rec_retry_issued,
+  input  logic [9:0]  rec_retry_ok,
   input  logic [1:0]  ev_corrected,
   input  logic [2:0]  ev_deferred,
   input  logic [2:0]  ev_bubble,
@@ -42,8 +42,8 @@ module fecd_regs (
   localparam int FRAME_ERRORS = 9;
 
   // a transfer is acknowledged at most four pclk and three clk periods after it is sent
-  // (43 clk cycles), in which at most 7 events a cycle and one record arrive. Ten bits hold
-  // that with a margin of three, and the sums never wrap.
+  // (43 clk cycles), in which at most 7 events a cycle and one record (up to 512 retries)
+  // arrive. Ten bits hold that, and the sums never wrap.
   localparam int SUM_BITS = 10;
 
   // signals that cross between clk and pclk
@@ -51,8 +51,8 @@ module fecd_regs (
   logic                record_req;
   logic [SUM_BITS-1:0] record_held [COUNTERS];
   logic [7:0]          held_last_fail;
-  logic [7:0]          held_last_issued;
-  logic [7:0]          held_last_ok;
+  logic [9:0]          held_last_issued;
+  logic [9:0]          held_last_ok;
   logic                record_ack;
   logic                apb_running;
   logic                ctrl_req;
@@ -99,8 +99,8 @@ module fecd_regs (
   logic                apb_running_seen;
   logic [SUM_BITS-1:0] record_sum [COUNTERS];
   logic [7:0]          record_last_fail;
-  logic [7:0]          record_last_issued;
-  logic [7:0]          record_last_ok;
+  logic [9:0]          record_last_issued;
+  logic [9:0]          record_last_ok;
 
   assign record_idle = record_req == record_ack_seen;
   assign record_send = !rst && record_pending && record_idle;
@@ -227,6 +227,7 @@ module fecd_regs (
   // apb side: bus decode
   logic        apb_setup;
   logic        apb_access;
+  logic        apb_wait;
   logic        write_ctrl;
   logic        clear_counters;
   logic        read_mapped;
@@ -236,11 +237,12 @@ module fecd_regs (
   logic        core_running_seen;
   logic [31:0] counter [COUNTERS];
   logic [7:0]  last_fail;
-  logic [7:0]  last_issued;
-  logic [7:0]  last_ok;
+  logic [9:0]  last_issued;
+  logic [9:0]  last_ok;
 
   assign apb_ready = !prst;
   assign apb_setup = apb_sel && !apb_enable;
+  assign apb_wait = apb_sel && apb_enable && !apb_ready;
   assign apb_access = apb_sel && apb_enable && !prst;
   assign write_ctrl = apb_access && apb_write && apb_addr == 12'h004;
   assign clear_counters = apb_access && apb_write && apb_addr == 12'h00c && apb_wdata[0];
@@ -277,11 +279,11 @@ module fecd_regs (
           read_mapped = 1'b1;
         end
         10'h011: begin
-          read_data = {24'd0, last_issued};
+          read_data = {22'd0, last_issued};
           read_mapped = 1'b1;
         end
         10'h012: begin
-          read_data = {24'd0, last_ok};
+          read_data = {22'd0, last_ok};
           read_mapped = 1'b1;
         end
         default: begin
@@ -291,10 +293,10 @@ module fecd_regs (
     end
   end
 
-  // read data and error are taken in the setup phase, in reset too, because an access
-  // whose setup phase falls in the last reset cycle must return the register's value
+  // read data and error are taken in the setup phase and again in every wait state, in
+  // reset too, so that an access set up during the reset returns the value at its release
   always_ff @(posedge pclk) begin
-    if (apb_setup) begin
+    if (apb_setup || apb_wait) begin
       apb_rdata <= apb_write ? '0 : read_data;
       apb_slverr <= apb_write ? !write_mapped : !read_mapped;
     end else if (prst) begin

@@ -35,7 +35,7 @@ module fecd_sched #(
   input  logic [5:0]             upd_bubble,
   input  logic [767:0]           upd_clean,
   input  logic [5:0]             upd_wr,
-  input  logic [5:0]             upd_wr_old,
+  input  logic [41:0]            upd_wr_comp,
   input  logic [5:0]             upd_wr_new,
 
   // taken result: three flips and the own component
@@ -77,7 +77,7 @@ module fecd_sched #(
   output logic [8:0]             hd_flip_blk,
   output logic [20:0]            hd_flip_row,
   output logic [20:0]            hd_flip_col,
-  input  logic [15:0]            hd_free,
+  input  logic [19:0]            hd_free,
 
   // records and events
   output logic                   rec_valid,
@@ -422,6 +422,7 @@ module fecd_sched #(
   // the frame, corrected by the tail writes of slots 0 to 6
   logic [127:0] retiring_clean;
   logic         retiring_write;
+  logic [6:0]   retiring_comp;
   logic         retiring_old;
   logic         retiring_new;
   logic [4:0]   part [8];
@@ -438,14 +439,15 @@ module fecd_sched #(
   always_comb begin
     retiring_clean = '0;
     retiring_write = 1'b0;
-    retiring_old = 1'b0;
+    retiring_comp = '0;
     retiring_new = 1'b0;
     for (int m = 0; m < 6; m++) begin
       retiring_clean = retiring_clean | (upd_clean[128*m +: 128] & {128{ep_ptr[m]}});
       retiring_write = retiring_write | (upd_wr[m] & ep_ptr[m]);
-      retiring_old = retiring_old | (upd_wr_old[m] & ep_ptr[m]);
+      retiring_comp = retiring_comp | (upd_wr_comp[7*m +: 7] & {7{ep_ptr[m]}});
       retiring_new = retiring_new | (upd_wr_new[m] & ep_ptr[m]);
     end
+    retiring_old = retiring_clean[retiring_comp];
     for (int g = 0; g < 8; g++) begin
       part[g] = count_ones16(~retiring_clean[16*g +: 16]);
     end
@@ -494,13 +496,26 @@ module fecd_sched #(
     end
   end
 
-  // a record due in a flush cycle belongs to a flushed set
-  assign rec_valid = record_q & ~flush;
-
-  // events, one cycle after the decision
+  // decode events reach the counters one cycle after their decision, and none decided in a
+  // flush cycle or in the cycle before one is counted. A re-frame is known one cycle ahead
+  // of its flush, and the accumulator drops what arrives during a core reset.
+  logic       quiet;
+  logic       record_counted;
   logic [4:0] dropped_sum;
   logic [4:0] dropped_backlog;
   logic [2:0] bubbles;
+
+  assign quiet = flush | reframe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_counted <= 1'b0;
+    end else begin
+      record_counted <= record_q & ~quiet;
+    end
+  end
+
+  assign rec_valid = record_counted & ~flush;
 
   always_comb begin
     bubbles = '0;
@@ -509,7 +524,8 @@ module fecd_sched #(
     end
   end
 
-  assign dropped_sum = dropped_backlog + 5'(lane_dropped) + 5'(eed_dropped & {4{~flush}});
+  // drops carried over from earlier cycles are still counted in a flush
+  assign dropped_sum = dropped_backlog + (quiet ? 5'd0 : 5'(lane_dropped) + 5'(eed_dropped));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -520,9 +536,9 @@ module fecd_sched #(
       ev_frame_err <= 1'b0;
       dropped_backlog <= 5'd0;
     end else begin
-      ev_corrected <= corrected;
-      ev_deferred <= deferred;
-      ev_bubble <= flush ? 3'd0 : bubbles;
+      ev_corrected <= quiet ? 2'd0 : corrected;
+      ev_deferred <= quiet ? 3'd0 : deferred;
+      ev_bubble <= quiet ? 3'd0 : bubbles;
       ev_frame_err <= frame_error;
       if (dropped_sum > 5'd7) begin
         ev_dropped <= 3'd7;

@@ -32,7 +32,7 @@ module fecd_set_upd #(
   output logic [32:0]  word6,
   output logic [127:0] clean,
   output logic         wr,
-  output logic         wr_old,
+  output logic [6:0]   wr_comp,
   output logic         wr_new,
 
   // set memory
@@ -44,14 +44,14 @@ module fecd_set_upd #(
   output logic [63:0]  ram_wdata
 );
 
-  localparam int DQ = 8;
+  localparam int DQ = 16;
 
   // delta queue; an entry keeps the distance of its component ahead of the slot
   logic [DQ-1:0] queue_valid;
   logic [6:0]    queue_dist [DQ];
   logic [16:0]   queue_delta [DQ];
   logic [2:0]    queue_hold [DQ];
-  logic [3:0]    queue_free;
+  logic [4:0]    queue_free;
 
   // read and write pipeline, stage k holds the slot of k cycles ago
   logic          stage_lane [1:7];
@@ -81,7 +81,7 @@ module fecd_set_upd #(
     end
   end
 
-  assign bubble = wants & (queue_free <= 4'd2) & (|pickable);
+  assign bubble = wants & (queue_free <= 5'd2) & (|pickable);
   assign read = wants & ~bubble;
   assign pick_en = ~read & (|pickable);
 
@@ -170,7 +170,7 @@ module fecd_set_upd #(
   assign ram_wdata = {31'd0, form_write ? form_word : stage_word[7]};
 
   assign wr = pipe_write;
-  assign wr_old = clean[stage_comp[7]];
+  assign wr_comp = stage_comp[7];
   assign wr_new = write_clean;
 
   // deltas for this memory; the own delta of an erasure result never shares a
@@ -251,28 +251,47 @@ module fecd_set_upd #(
     allocate[2] = allocate[2] & {DQ{need[2]}};
   end
 
-  logic [3:0] removed_count;
-  logic [3:0] added_count;
+  logic [4:0] removed_count;
+  logic [4:0] added_count;
+
+  // a pick and a forward each remove at most one entry
+  always_comb begin
+    removed_count = 5'(|pick) + 5'(|forward);
+    added_count = '0;
+    for (int j = 0; j < 3; j++) begin
+      added_count = added_count + 5'(need[j]);
+    end
+  end
+
+  // an entry takes at most one port in a cycle: the ports of one memory carry distinct
+  // components, and a free slot goes to one port only, so the ports are ored, not xored
+  logic [DQ-1:0] fresh;
+  logic [16:0]   port_delta [DQ];
+  logic [6:0]    port_dist [DQ];
+  logic [2:0]    port_hold [DQ];
 
   always_comb begin
-    removed_count = '0;
-    added_count = '0;
     for (int k = 0; k < DQ; k++) begin
-      removed_count = removed_count + 4'(remove[k]);
-    end
-    for (int j = 0; j < 3; j++) begin
-      added_count = added_count + 4'(need[j]);
+      fresh[k] = allocate[0][k] | allocate[1][k] | allocate[2][k];
+      port_delta[k] = '0;
+      port_dist[k] = '0;
+      port_hold[k] = '0;
+      for (int j = 0; j < 3; j++) begin
+        port_delta[k] = port_delta[k] | (in_delta[j] & {17{merge[j][k] | allocate[j][k]}});
+        port_dist[k] = port_dist[k] | ((in_dist[j] - 7'd1) & {7{allocate[j][k]}});
+        port_hold[k] = port_hold[k] | (hold[j] & {3{allocate[j][k]}});
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (flush || qclr) begin
       queue_valid <= '0;
-      queue_free <= 4'(DQ);
+      queue_free <= 5'(DQ);
     end else begin
       queue_free <= queue_free + removed_count - added_count;
       for (int k = 0; k < DQ; k++) begin
-        if (allocate[0][k] || allocate[1][k] || allocate[2][k]) begin
+        if (fresh[k]) begin
           queue_valid[k] <= 1'b1;
         end else if (remove[k]) begin
           queue_valid[k] <= 1'b0;
@@ -283,25 +302,13 @@ module fecd_set_upd #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DQ; k++) begin
-      logic [16:0] merged;
-      merged = queue_delta[k];
-      for (int j = 0; j < 3; j++) begin
-        merged = merged ^ (in_delta[j] & {17{merge[j][k]}});
-      end
-      queue_dist[k] <= queue_dist[k] - 7'd1;
-      queue_delta[k] <= merged;
-      queue_hold[k] <= queue_hold[k] - 3'(queue_hold[k] != 3'd0);
-      for (int j = 0; j < 3; j++) begin
-        if (allocate[j][k]) begin
-          queue_dist[k] <= in_dist[j] - 7'd1;
-          queue_delta[k] <= in_delta[j];
-          queue_hold[k] <= hold[j];
-        end
-      end
+      queue_delta[k] <= (queue_delta[k] & {17{~fresh[k]}}) ^ port_delta[k];
+      queue_dist[k] <= fresh[k] ? port_dist[k] : queue_dist[k] - 7'd1;
+      queue_hold[k] <= fresh[k] ? port_hold[k] : queue_hold[k] - 3'(queue_hold[k] != 3'd0);
     end
   end
 
-  assign free = {queue_free >= 4'd3, queue_free >= 4'd2, queue_free >= 4'd1};
+  assign free = {queue_free >= 5'd3, queue_free >= 5'd2, queue_free >= 5'd1};
 
   // clean bitmap; the former writes every bit before the set is read, so it takes no reset
   logic [7:0]  write_high;
@@ -364,6 +371,10 @@ module fecd_set_upd #(
     if (!flush) begin
       dr2_former_only: assert (!(form && pipe_write));
       queue_room: assert (qclr || added_count <= queue_free);
+      single_forward: assert ((forward & (forward - 1'b1)) == '0);
+      for (int k = 0; k < DQ; k++) begin
+        assert (2'(merge[0][k] | allocate[0][k]) + 2'(merge[1][k] | allocate[1][k]) + 2'(merge[2][k] | allocate[2][k]) <= 2'd1);
+      end
     end
   end
 
