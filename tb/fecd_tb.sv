@@ -9,6 +9,8 @@ module fecd_tb;
   localparam int APB_MAX_WAITS = 8;
   localparam int APB_RESET_CYCLES = 4;
   localparam int COUNT_READ_SLACK = 12;
+  localparam int POWER_UP_RESET_MIN = 64;
+  localparam int LINES_AFTER_READ = 400;
   localparam int WATCHDOG_MARGIN = 4000;
 
   // register map
@@ -213,9 +215,9 @@ module fecd_tb;
     end
 
     count_cycle = int'(cnt_mem[0]);
-    if (cnt_mem[0] === '1 || count_cycle < 0 || count_cycle + 300 > in_lines)
-      case_fault($sformatf("counter read cycle %0d does not leave 300 cycles of input (%0d lines)",
-                           count_cycle, in_lines));
+    if (cnt_mem[0] === '1 || count_cycle < 0 || count_cycle + LINES_AFTER_READ > in_lines)
+      case_fault($sformatf("counter read cycle %0d does not leave %0d cycles of input (%0d lines)",
+                           count_cycle, LINES_AFTER_READ, in_lines));
     if (cnt_mem[CNT_BLOCKS_LOW] > cnt_mem[CNT_BLOCKS_HIGH])
       case_fault("BLOCKS bounds are reversed");
 
@@ -241,6 +243,9 @@ module fecd_tb;
       judge_from = in_lines;
     end else begin
       judge_from = reset_first[0] + 3;
+      if (reset_first[0] != 0 || reset_last[0] + 1 < POWER_UP_RESET_MIN)
+        case_fault($sformatf("power-up reset on the pins in cycles %0d to %0d, not from cycle 0 for %0d cycles",
+                             reset_first[0], reset_last[0], POWER_UP_RESET_MIN));
     end
   endtask
 
@@ -646,14 +651,24 @@ module fecd_tb;
     end
   endtask
 
+  // APB reset over the whole power-up reset of the core, so that both sides start from reset together
+  task automatic power_up_reset();
+    presetn = 1'b0;
+    while (cycle <= reset_last[0] && !input_done)
+      pclk_step();
+    presetn = 1'b1;
+    #1.0;
+    if (apb_ready !== 1'b0)
+      report_error($sformatf("apb_ready is %b in the pclk cycle that releases the power-up APB reset", apb_ready));
+    $display("NOTE power-up reset: rst_n low in cycles 0 to %0d, presetn released at cycle %0d", reset_last[0],
+             cycle);
+    pclk_step();
+  endtask
+
   // register sequence of the run
   initial begin
     wait (loaded);
-    presetn = 1'b0;
-    repeat (4)
-      pclk_step();
-    presetn = 1'b1;
-    pclk_step();
+    power_up_reset();
 
     case (test_name)
       "apb": begin
