@@ -252,6 +252,7 @@ module fecd #(
       .upd_bubble(upd_bubble),
       .upd_word2(upd_word2),
       .upd_word6(upd_word6),
+      .bnd_enq(bnd_enq[2:0]),
       .bnd_mod(bnd_mod),
       .bnd_mem(bnd_mem),
       .bnd_dist(bnd_dist),
@@ -370,6 +371,7 @@ module fecd #(
 
   fecd_hd_upd u_hd_upd (
     .clk(clk),
+    .rst(rst),
     .flush(flush),
     .fr_row0(fr_row0),
     .fr_slot(fr_epoch[2:0]),

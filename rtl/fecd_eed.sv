@@ -41,7 +41,9 @@ module fecd_eed #(
     older = (value == 3'd7) ? 3'd7 : value + 3'(step);
   endfunction
 
-  // modification of set (age) component (comp) in this cycle
+  // modification of set (age) component (comp) in this cycle. The second cycle of a delta
+  // dropped for liveness needs no term, because a retry of that set is then either
+  // discarded as not live or already stale.
   function automatic logic modified(input logic [3:0] mod, input logic [11:0] ages, input logic [27:0] comps,
                                     input logic [2:0] entry_age, input logic [6:0] entry_comp);
     logic hit;

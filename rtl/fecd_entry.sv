@@ -105,9 +105,18 @@ module fecd_entry (
     form_comp <= row4;
   end
 
-  // the column syndromes count on exactly one accumulation step per row
+  // the column syndromes count on exactly one accumulation step per row. The check waits
+  // for the first reset, because the flops hold arbitrary values before it.
+  logic reset_pending;
+
   always_ff @(posedge clk) begin
-    if (!rst && ent_take && !restart) begin
+    if (rst) begin
+      reset_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !reset_pending && ent_take && !restart) begin
       assert (hdw_en && ent_row == hdw_row + 7'd1);
     end
   end

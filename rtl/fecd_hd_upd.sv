@@ -1,5 +1,6 @@
 module fecd_hd_upd (
   input  logic         clk,
+  input  logic         rst,
   input  logic         flush,
 
   input  logic         fr_row0,
@@ -293,9 +294,17 @@ module fecd_hd_upd (
     end
   end
 
-  // checks
+  // checks, from the first reset on
+  logic reset_pending;
+
   always_ff @(posedge clk) begin
-    if (!flush) begin
+    if (rst) begin
+      reset_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!flush && !reset_pending) begin
       for (int m = 0; m < 4; m++) begin
         assert ({2'b00, entry_here[m]} + {2'b00, pick_here[m]} + {2'b00, read_here[m]} + {2'b00, write_here[m]} <= 3'd1);
         assert ({3'b000, enqueue_count[m]} <= free_count[m]);

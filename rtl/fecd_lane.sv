@@ -17,6 +17,7 @@ module fecd_lane #(
   input  logic [197:0] upd_word6,
 
   // modifications of the taken result
+  input  logic [2:0]   bnd_enq,
   input  logic [3:0]   bnd_mod,
   input  logic [23:0]  bnd_mem,
   input  logic [27:0]  bnd_dist,
@@ -96,9 +97,18 @@ module fecd_lane #(
     end
   end
 
+  // a delta dropped in the cycle after the read, because its set has just stopped being
+  // live, is missing from the forwarded word and counts again in the next cycle. Only the
+  // age-5 lane reads a set that can stop being live one cycle later.
+  logic late_drop;
+
+  always_ff @(posedge clk) begin
+    late_drop <= modified({1'b0, bnd_mod[2:0] & ~bnd_enq}, bnd_mem, bnd_dist, memory_at[1], 1);
+  end
+
   always_ff @(posedge clk) begin
     zero[3] <= (word[16:0] == 17'd0);
-    stale[3] <= modified(bnd_mod, bnd_mem, bnd_dist, memory_at[2], 2);
+    stale[3] <= modified(bnd_mod, bnd_mem, bnd_dist, memory_at[2], 2) | (late_drop && AGE == 5);
     for (int k = 4; k <= 6; k++) begin
       zero[k] <= zero[k-1];
       stale[k] <= stale[k-1] | modified(bnd_mod, bnd_mem, bnd_dist, memory_at[k-1], k - 1);
