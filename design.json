@@ -50,7 +50,9 @@
       "+test=retry",
       "+test=dr3_race",
       "+test=dr8_deltas",
+      "+test=drop_burst",
       "+test=framing",
+      "+test=last_record",
       "+test=apb",
       "+test=apb_reset +case=apb",
       "+test=core_reset"
@@ -62,7 +64,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/fecd_func.sdc", "constraints/fecd_shift.sdc"]
+    "sdc": ["constraints/fecd_func.sdc"]
   },
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

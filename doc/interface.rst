@@ -141,9 +141,11 @@ have not yet been sent to the register side. A record transfer in flight complet
 register side keeps its counters and settings, and sends ``CTRL`` again when it sees the
 core leave reset, so the core runs on ``CTRL``'s reset value until that transfer arrives.
 
-An APB reset alone clears every register to its reset value. ``apb_ready`` is low while the
-register side is in reset, so no transfer is accepted, and records that reach the register
-side during the reset are lost. The core keeps decoding and receives ``CTRL``'s reset value.
+An APB reset alone clears every register to its reset value. If ``presetn`` is low on the
+pins in ``pclk`` cycles *a* to *b*, the register side is in reset in cycles *a* + 2 to *b* + 2,
+``apb_ready`` is low there, so no transfer is accepted, and a setup phase is accepted from
+cycle *b* + 3. Records that reach the register side during the reset, or in the first cycle
+after it, are lost. The core keeps decoding and receives ``CTRL``'s reset value.
 
 In scan test mode (``scan_mode`` high) both synchronized resets are held inactive.
 
@@ -153,9 +155,11 @@ APB
 The register file is an APB slave with no wait states. In the setup phase the slave
 registers ``apb_rdata`` and ``apb_slverr`` for the addressed register, and holds them
 through the access phase, in which ``apb_ready`` is high. A write takes effect at the end of
-the access phase. ``apb_slverr`` is high, and nothing changes, for an address that is not
-in the table, an address whose two low bits are not zero, and a write to a read-only
-register.
+the access phase. An access whose setup phase falls in an APB reset waits with ``apb_ready``
+low until the reset ends, and its read data is taken in the last waiting cycle. In the access
+phase of a write, ``apb_rdata`` is zero. ``apb_slverr`` is
+high, and nothing changes, for an address that is not in the table, an address whose two low
+bits are not zero, and a write to a read-only register.
 
 .. list-table::
    :header-rows: 1

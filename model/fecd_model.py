@@ -266,8 +266,8 @@ class Session:
             read["w"] = (syn, e0, e1)
             true = self.true_syndrome(read["s"], read["c"])
             if syn != true:
-                # a delta dropped for liveness in the cycle after the read is neither forwarded nor
-                # inside the stale window, so the word misses that flip
+                # a delta dropped for liveness in the cycle after the read is not forwarded, and only its
+                # second modification cycle makes the result stale
                 where = ("lane read", self.t0 + t - 2, read["s"], read["c"])
                 if syn ^ self.dropped.get((read["s"], read["c"]), 0) == true:
                     read["missed"] = where
@@ -279,11 +279,11 @@ class Session:
         retry_pushes = []
         writebacks = []
         recent_mods = set()
-        recent_drops = set()
         for when in range(t - 4, t):
-            recent_mods |= self.mods.get(when, set())
-            recent_drops |= self.drops.get(when, set())
+            recent_mods |= self.modified(when)
+        late_drops = recent_mods - set().union(*[self.mods.get(when, set()) for when in range(t - 4, t)])
         # stale only because of a dropped delta
+        recent_drops = set().union(*[self.drops.get(when, set()) for when in range(t - 5, t)])
         only_drops = recent_drops - set().union(*[self.mods.get(when, set()) - self.drops.get(when, set())
                                                   for when in range(t - 4, t)])
         for lane in self.lanes:
@@ -293,6 +293,7 @@ class Session:
             s, c, w = read["s"], read["c"], read["w"]
             if (s, c) in recent_mods:
                 stats["lane_stale"] += 1
+                stats["stale_by_late_drop"] += (s, c) in late_drops
                 self.note_drop_stale(t, "lane", s, c, only_drops)
                 self.note_stale_race(t, s, c, w)
                 writebacks.append((s, c, w))
@@ -317,6 +318,7 @@ class Session:
             s, c, w = issue
             if (s, c) in recent_mods:
                 stats["eed_stale"] += 1
+                stats["stale_by_late_drop"] += (s, c) in late_drops
                 self.note_drop_stale(t, "engine", s, c, only_drops)
             elif not self.live(s, epoch):
                 self.event(t, "dropped_retries")
@@ -440,16 +442,19 @@ class Session:
                 self.count(("retries", epoch))
 
         # stale bits of queued retries
-        if mods_now:
+        self.mods[t] = mods_now
+        self.drops[t] = drops_now
+        modified = self.modified(t)
+        if modified:
+            recent_drops = drops_now | self.drops.get(t - 1, set())
             for lane in self.lanes:
                 for entry in lane.fifo:
-                    if (entry["s"], entry["c"]) in mods_now:
+                    if (entry["s"], entry["c"]) in modified:
                         if not entry["stale"]:
-                            self.note_drop_stale(t, "retry fifo", entry["s"], entry["c"], drops_now)
+                            self.note_drop_stale(t, "retry fifo", entry["s"], entry["c"], recent_drops)
+                            stats["stale_by_late_drop"] += (entry["s"], entry["c"]) not in mods_now
                         entry["stale"] = True
-        self.mods[t] = mods_now
         self.mods.pop(t - 8, None)
-        self.drops[t] = drops_now
         self.drops.pop(t - 8, None)
         self.taken_bits.pop(t - 8, None)
 
@@ -513,6 +518,10 @@ class Session:
             self.units[ns % SET_MEMS].clean[comp] = False
 
         self.hd_step(t, flips_out, hd_free)
+
+    def modified(self, when):
+        # a delta dropped for liveness also modifies its component in the following cycle
+        return self.mods.get(when, set()) | self.drops.get(when - 1, set())
 
     def note_drop_stale(self, t, kind, s, c, drops):
         if (s, c) in drops:
@@ -655,7 +664,7 @@ class Model:
             "rmw_picks": 0, "rmw_history_blocked": 0, "forwards": 0, "merges": 0,
             "lane_stale": 0, "bdd_fail": 0, "eed_stale": 0, "eed_fail": 0,
             "eed_issued": 0, "retry_stale_discards": 0, "retry_fifo_full": 0,
-            "taken_lane": 0, "deferred_behind_taken": 0, "deferred_flip_room": 0, "deferred_delta_room": 0, "taken_eed": 0, "deltas_to_dead_sets": 0, "stale_by_drop": 0,
+            "taken_lane": 0, "deferred_behind_taken": 0, "deferred_flip_room": 0, "deferred_delta_room": 0, "taken_eed": 0, "deltas_to_dead_sets": 0, "stale_by_drop": 0, "stale_by_late_drop": 0,
             "deltas_dropped_at_retire": 0, "hd_row_updates": 0,
         }
         self.uncounted_events = []

@@ -33,8 +33,9 @@ class Stream:
     def restart(self):
         self.encoder.restart()
 
-    def block(self, ber=0.0, info=None, pattern=None):
-        # pattern: {(row, col): rel} bits to invert on top of the channel
+    def block(self, ber=0.0, info=None, pattern=None, rels=None):
+        # pattern: {(row, col): rel} bits to invert on top of the channel; rels: {(row, col): rel} for
+        # right bits
         if info is None:
             info = [random_info(self.rng) for _ in range(SIZE)]
         elif info == 0:
@@ -48,6 +49,10 @@ class Stream:
                 for (row, col), r in pattern.items():
                     if row == j:
                         data ^= 1 << col
+                        rel = (rel & ~(3 << (2 * col))) | (r << (2 * col))
+            if rels:
+                for (row, col), r in rels.items():
+                    if row == j:
                         rel = (rel & ~(3 << (2 * col))) | (r << (2 * col))
             self.sent[first + j] = info[j] & INFO_MASK
             self.lines.append([1, 1, int(j == 0), data, rel])
@@ -90,6 +95,8 @@ def power_up_lines(lines):
 def write_case(name, seed, stream, model, notes):
     if model.shadow_mismatch:
         raise SystemExit("%s: model state disagrees with the hard decisions: %s" % (name, model.shadow_mismatch[:4]))
+    if model.retire_hazards:
+        raise SystemExit("%s: lane result missed a dropped delta and was not stale: %s" % (name, model.retire_hazards[:4]))
     lines = stream.lines
     n = len(lines)
     held = power_up_lines(lines)
@@ -144,9 +151,10 @@ def write_case(name, seed, stream, model, notes):
           % (name, n, blocks_out, residual, c["corrected_bits"], c["retries_ok"], c["retries_issued"],
              c["deferred"], c["bubbles"], c["dropped_retries"], c["frame_errors"], c["fail_blocks"]))
     print("%-12s peaks: delta queue %d/%d  flip queue %d/%d  retry fifo %d/4  fifo full %d  "
-          "merges %d  forwards %d  stale lane %d  stale by drop %d  X %d  counters settle %d"
+          "merges %d  forwards %d  stale lane %d  stale by drop %d (next cycle %d)  X %d  counters settle %d"
           % ("", s["dq_peak"], model.dq, s["dh_peak"], model.dh, s["fifo_peak"], s["retry_fifo_full"],
-             s["merges"], s["forwards"], s["lane_stale"], s["stale_by_drop"], x, last_change))
+             s["merges"], s["forwards"], s["lane_stale"], s["stale_by_drop"], s["stale_by_late_drop"], x,
+             last_change))
     print("%-12s deferred: behind the taken result %d, no flip queue room %d, no delta queue room %d"
           % ("", s["deferred_behind_taken"], s["deferred_flip_room"], s["deferred_delta_room"]))
     for note in notes:
@@ -217,14 +225,98 @@ def erasure_patterns(rng, block, count):
     return pattern
 
 
+# rows whose erasures hang on one comparison of the row tree: the wrong bits (column: reliability), and
+# right bits of low reliability (column: reliability) that must lose to the second erasure
+TIE_ROWS = {
+    # columns 40 and 41, one pair of the first tree level
+    2: (({40: 0, 41: 0, 12: 3}, {}), ({41: 0, 40: 1, 55: 3}, {})),
+    4: (({40: 0, 41: 0, 3: 3}, {}), ({41: 1, 40: 1, 60: 3}, {})),
+    # columns 88..91 against 92..95, the last merge inside group 80..95
+    1: (({70: 0, 93: 0, 110: 3}, {89: 1}), ({66: 0, 94: 2, 120: 3}, {})),
+    3: (({92: 0, 100: 0, 75: 3}, {88: 1}), ({125: 0, 95: 2, 68: 3}, {})),
+    5: (({65: 1, 94: 0, 117: 3}, {91: 1}), ({109: 1, 90: 2, 81: 3}, {94: 2})),
+}
+
+# Set 6 retires while set 9 has its first pass. Engine results for components 90..120 of set 9 are taken
+# between the last pass of set 6 and its record, and these rows put their highest flip on column 104
+# or 120, which shares its low four bits with column 88.
+LATE_SET = 6
+LATE_BLOCK = LATE_SET + 3
+LATE_ROWS = (94, 98, 102, 106, 110, 114, 118)
+LATE_FLIPS = ({70: 0, 84: 0, 120: 3}, {66: 0, 98: 0, 104: 3}, {79: 0, 101: 0, 120: 3}, {72: 0, 81: 0, 104: 3})
+
+
+def near_tie_row(rng, half):
+    # two unreliable wrong bits, and a right bit in the same group whose key is next above them
+    group = half + 16 * rng.randrange(4)
+    u, v, w = sorted(rng.sample(range(group, group + 16), 3))
+    rel_v = rng.randrange(3)
+    rel_w = rel_v + rng.randrange(2)
+    if rel_w > rel_v:
+        u, v, w = rng.sample((u, v, w), 3)
+    d = rng.choice([col for col in range(half, half + 64) if col not in (u, v, w)])
+    return {u: rng.randrange(rel_v + 1), v: rel_v, d: 3}, {w: rel_w}
+
+
+def retry_patterns(rng, b, placed):
+    pattern = erasure_patterns(rng, b, 20)
+    half = 0 if b % 2 == 0 else 64
+    used = set(row for row, col in pattern)
+    free = [row for row in range(half, half + 64) if row not in used and row not in LATE_ROWS]
+    rows = []
+    if b == LATE_BLOCK:
+        late = [row for row in LATE_ROWS if row not in used]
+        rows += [(row, wrong, {}, "late") for row, wrong in zip(late, LATE_FLIPS)]
+    extra = [(wrong, right, "tie") for wrong, right in TIE_ROWS.get(b, ())]
+    extra += [near_tie_row(rng, half) + ("near tie",) for _ in range(4)]
+    for wrong, right, kind in extra:
+        row = rng.choice(free)
+        free.remove(row)
+        rows.append((row, wrong, right, kind))
+    rels = {}
+    for row, wrong, right, kind in rows:
+        for col, rel in wrong.items():
+            pattern[(row, col)] = rel
+        for col, rel in right.items():
+            rels[(row, col)] = rel
+        placed.append((kind, b, row))
+    return pattern, rels
+
+
+# Every grid column has two wrong bits and every grid row seven, and the rows of one grid share a
+# hard-decision memory. The rows fail, and the next set corrects the columns two bits at a time, which
+# fills the flip queue of that memory. With these columns the second grid leaves column 61 in slot 11
+# of its queue, and slot 13 joins row updates with columns 72 and 74.
+GRID_BLOCK = 17
+GRIDS = ((tuple(range(88, 128, 4)), tuple(range(20, 55))), (tuple(range(90, 128, 4)), tuple(range(55, 90))))
+
+
+def grid_pattern():
+    pattern = {}
+    for rows, columns in GRIDS:
+        n = len(rows)
+        for i, col in enumerate(columns):
+            first = (2 * i) % n
+            second = (2 * i + 1 + 2 * (i // (n // 2))) % n
+            pattern[(rows[first], col)] = 3
+            pattern[(rows[second], col)] = 3
+    return pattern
+
+
 def case_retry(seed):
     stream = Stream(seed)
     rng = random.Random(seed + 1000)
     preamble(stream)
+    placed = []
     stream.block()
     for b in range(1, 15):
         # twenty patterns a block keep some engine results waiting for delta queue room
-        stream.block(pattern=erasure_patterns(rng, b, 20))
+        pattern, rels = retry_patterns(rng, b, placed)
+        stream.block(pattern=pattern, rels=rels)
+    stream.block()
+    # engine results of set 16 send three deltas each to set 17, which has no lane at age 1
+    stream.block(pattern=erasure_patterns(rng, GRID_BLOCK - 1, 21))
+    stream.block(pattern=grid_pattern())
     for _ in range(12):
         stream.block(info=0)
 
@@ -237,7 +329,33 @@ def case_retry(seed):
         return "retries ok %d of %d issued, engine issued %d, eed failed %d, fifo peak %d" % (
             c["retries_ok"], c["retries_issued"], model.stats["eed_issued"], model.stats["eed_fail"],
             model.stats["fifo_peak"])
-    return stream, [retries]
+
+    def special_rows(model):
+        # every tie row is corrected by the engine, three bits at once
+        engine = dict(((s, c), (cycle, flips)) for cycle, kind, s, c, flips in model.commits if kind == "eed")
+        missed = [(b, row) for kind, b, row in placed if kind == "tie" and
+                  len(engine.get((b, row), (0, ()))[1]) != 3]
+        if missed:
+            raise SystemExit("retry: tie rows not corrected by one engine result: %s" % missed)
+        near = sum(1 for kind, b, row in placed if kind == "near tie" and (b, row) in engine)
+        # after the write-back of the age-5 read of component 88, before the record
+        t0 = model.sessions[0].t0
+        retire = t0 + (LATE_SET + 6) * EPOCH
+        late = [(b, row) for kind, b, row in placed if kind == "late" and (b, row) in engine and
+                retire - EPOCH + 94 <= engine[(b, row)][0] <= retire + 4]
+        if not late:
+            raise SystemExit("retry: no late three-flip result before the record of set %d" % LATE_SET)
+        return "tie rows %d, near ties corrected by the engine %d of %d, late rows in the window %s" % (
+            sum(1 for kind, b, row in placed if kind == "tie"), near,
+            sum(1 for kind, b, row in placed if kind == "near tie"), late)
+
+    def grid(model):
+        if model.stats["dh_peak"] < 14 or model.stats["dq_peak"] < 15:
+            raise SystemExit("retry: grid filled the flip queue to %d and a delta queue to %d" % (
+                model.stats["dh_peak"], model.stats["dq_peak"]))
+        return "grid in B(%d): flip queue peak %d, delta queue peak %d, deferred for flip queue room %d" % (
+            GRID_BLOCK, model.stats["dh_peak"], model.stats["dq_peak"], model.stats["deferred_flip_room"])
+    return stream, [retries, special_rows, grid]
 
 
 def race_pattern(patterns, k, i, j, q1, q2, others):
@@ -499,6 +617,116 @@ def case_apb(seed):
     return stream, []
 
 
+# odd and even blocks carry reliable wrong bits on these diagonals (row r, column (r + d) mod 128)
+BURST_DIAGONALS = ((5, 60), (0, 17, 40, 81, 99))
+
+
+def diagonal_pattern(offsets):
+    return dict(((row, (row + d) % SIZE), 3) for d in offsets for row in range(SIZE))
+
+
+def case_drop_burst(seed):
+    # every component fails BDD and EED in every pass, so the retry FIFOs stay full and the heads of
+    # retiring sets are discarded together with the pushes that find no room
+    stream = Stream(seed)
+    preamble(stream)
+    stream.block()
+    for b in range(1, 13):
+        stream.block(info=0, pattern=diagonal_pattern(BURST_DIAGONALS[b % 2]))
+    for _ in range(12):
+        stream.block(info=0)
+
+    def burst(model):
+        per_cycle = {}
+        for cycle, name, amount in model.events:
+            if name == "dropped_retries":
+                per_cycle[cycle] = per_cycle.get(cycle, 0) + amount
+        peak = max(per_cycle.values()) if per_cycle else 0
+        if peak <= 7:
+            raise SystemExit("drop_burst: at most %d dropped retries in one cycle, more than 7 needed" % peak)
+        cycles = sorted(cycle for cycle, count in per_cycle.items() if count > 7)
+        return "dropped retries: peak %d in one cycle, %d cycles above 7 (first at %d, last at %d)" % (
+            peak, len(cycles), cycles[0], cycles[-1])
+    return stream, [burst]
+
+
+# set whose record is the last one counted before the core reset
+LAST_SET = 5
+LAST_REFRAME_ROW = 40
+LAST_RESET_AFTER = 250
+LAST_READ_INTO_RESET = 320
+CROSSING = 150
+
+
+def last_record_patterns(rng):
+    patterns = {}
+    s, comp, errors = LAST_SET, 127, DROP_STALE[2]
+    # The last delta for comp 127 is dropped in the cycle after its age-5 read, so the result is stale
+    # only by that drop's second cycle and comp 127 retires failing.
+    for column, blockers in errors:
+        patterns.setdefault(s, {})[(comp, column)] = 3
+        for blocker in blockers:
+            patterns.setdefault(s + 1, {})[(column, blocker)] = 3
+    # erasure patterns for retries that succeed, and a stuck grid for components that stay failing
+    patterns[s].update(erasure_patterns(rng, 0, 12))
+    for row in (70, 80, 90):
+        for column in (72, 82, 92):
+            patterns[s][(row, column)] = 3
+    return patterns
+
+
+def case_last_record(seed):
+    # A re-frame after the record of LAST_SET stops the records without clearing the accumulator, so
+    # that record is the last one. The core reset starts long after it has crossed and lasts past X.
+    stream = Stream(seed)
+    rng = random.Random(seed + 1000)
+    preamble(stream)
+    patterns = last_record_patterns(rng)
+    stream.block()
+    for _ in range(3):
+        stream.block(ber=8e-3)
+    for b in range(4, LAST_SET + 7):
+        first = stream.block(info=0, pattern=patterns.get(b))
+    reframe = first + LAST_REFRAME_ROW
+    truncate(stream, reframe)
+    stream.restart()
+    reset = reframe + LAST_RESET_AFTER
+    while len(stream.lines) < reset:
+        stream.block(info=0)
+    truncate(stream, reset)
+    stream.idle(LAST_READ_INTO_RESET + LINES_AFTER_X + 1, rst_n=0)
+
+    def last_record(model):
+        t0 = model.sessions[0].t0
+        x = len(stream.lines) - 1 - LINES_AFTER_X
+        if len(model.sessions) != 2 or model.sessions[1].t0 != reframe:
+            raise SystemExit("last_record: re-frame not taken at %d" % reframe)
+        last = model.records[-1]
+        if last[1] != LAST_SET or last[0] != t0 + (LAST_SET + 6) * EPOCH + 5:
+            raise SystemExit("last_record: last record %s is not the one of set %d" % (last, LAST_SET))
+        if not all(last[2:]):
+            raise SystemExit("last_record: last record %s has a zero field" % (last,))
+        at_x = model.counters_at(x)
+        if (at_x["last_fail_components"], at_x["last_retries_issued"], at_x["last_retries_ok"]) != last[2:]:
+            raise SystemExit("last_record: LAST_* at X are not the last record")
+        # every counted value has crossed before the reset, records reach the counters a cycle late
+        arrivals = [cycle for cycle, name, amount in model.events] + [rec[0] + 1 for rec in model.records]
+        if max(arrivals) + CROSSING > reset:
+            raise SystemExit("last_record: a value reaches the counters at %d, %d before the reset at %d" % (
+                max(arrivals), reset - max(arrivals), reset))
+        if x - reset < 300 or any(line[0] for line in stream.lines[reset:]):
+            raise SystemExit("last_record: rst_n not held low from %d to the end, X %d" % (reset, x))
+        retire = t0 + (LAST_SET + 6) * EPOCH
+        if (retire + 3, "lane", LAST_SET, 127) not in model.drop_stales or not model.stats["stale_by_late_drop"]:
+            raise SystemExit("last_record: age-5 result of set %d comp 127 not stale by the late drop: %s" % (
+                LAST_SET, model.drop_stales))
+        return ("last record: set %d at %d, failing %d, issued %d, succeeded %d; re-frame at %d, rst_n low from %d "
+                "(%d after the last arrival), X %d; set %d comp 127 stale at %d by the delta dropped at %d"
+                % (LAST_SET, last[0], last[2], last[3], last[4], reframe, reset, reset - max(arrivals), x,
+                   LAST_SET, retire + 3, retire - 2))
+    return stream, [last_record]
+
+
 CASE_TABLE = {
     "workload": (case_workload, 1),
     "clean": (case_clean, 2),
@@ -509,6 +737,8 @@ CASE_TABLE = {
     "framing": (case_framing, 7),
     "core_reset": (case_core_reset, 8),
     "apb": (case_apb, 9),
+    "drop_burst": (case_drop_burst, 10),
+    "last_record": (case_last_record, 11),
 }
 
 
@@ -521,8 +751,6 @@ def run_case(name, lanes=4, dq=DQ, dh=DH):
         stream, checks = builder(seed)
     model = Model(lanes=lanes, **depths).run(stream.pins())
     notes = []
-    for kind, cycle, s, c in model.retire_hazards:
-        notes.append("set %d comp %d read at %d misses a delta dropped for liveness" % (s, c, cycle))
     for check in checks:
         notes.append(check(model))
     return write_case(name, seed, stream, model, notes)

@@ -11,6 +11,7 @@ module fecd_tb;
   localparam int COUNT_READ_SLACK = 12;
   localparam int POWER_UP_RESET_MIN = 64;
   localparam int LINES_AFTER_READ = 400;
+  localparam int RECORD_SETTLE = 300;
   localparam int WATCHDOG_MARGIN = 4000;
 
   // register map
@@ -34,6 +35,8 @@ module fecd_tb;
   localparam int CNT_BUBBLES = 9;
   localparam int CNT_DROPPED = 10;
   localparam int CNT_FRAME_ERRORS = 11;
+  localparam int CNT_LAST_FAIL_COMPONENTS = 12;
+  localparam int CNT_LAST_RETRIES_OK = 14;
 
   function automatic logic [11:0] count_address(input int index);
     if (index < 10)
@@ -129,6 +132,8 @@ module fecd_tb;
   int reset_count = 0;
   int reset_first [8];
   int reset_last [8];
+  bit held_reset = 1'b0;
+  int held_from = 0;
 
   bit loaded = 1'b0;
   bit input_done = 1'b0;
@@ -238,6 +243,13 @@ module fecd_tb;
         reset_last[reset_count - 1] = i - 1;
       last_rst = in_mem[i][386];
     end
+    held_reset = 1'b0;
+    held_from = 0;
+    if (reset_count > 1 && reset_count <= 8 && last_rst === 1'b0) begin
+      held_reset = 1'b1;
+      held_from = reset_first[reset_count - 1];
+      reset_last[reset_count - 1] = in_lines - 1;
+    end
     if (reset_count == 0) begin
       case_fault("rst_n is never asserted");
       judge_from = in_lines;
@@ -246,6 +258,19 @@ module fecd_tb;
       if (reset_first[0] != 0 || reset_last[0] + 1 < POWER_UP_RESET_MIN)
         case_fault($sformatf("power-up reset on the pins in cycles %0d to %0d, not from cycle 0 for %0d cycles",
                              reset_first[0], reset_last[0], POWER_UP_RESET_MIN));
+    end
+
+    // core reset held to the end of the case
+    // tx_valid is 0 from three cycles after rst_n falls. Records taken 300 cycles before the read cycle are
+    // known to have arrived (the BLOCKS low bound), so the reset must start that early for final counters.
+    if (held_reset) begin
+      for (int i = 0; i < exp_rows; i++)
+        if (int'(exp_mem[i][191:160]) >= held_from + 3)
+          case_fault($sformatf("row %0d leaves at cycle %0d, inside the core reset held from cycle %0d", i,
+                               exp_mem[i][191:160], held_from));
+      if (count_cycle - RECORD_SETTLE < held_from + 3)
+        case_fault($sformatf("counter read cycle %0d is less than %0d cycles after the core reset held from cycle %0d",
+                             count_cycle, RECORD_SETTLE + 3, held_from));
     end
   endtask
 
@@ -336,6 +361,12 @@ module fecd_tb;
     #1.0;
   endtask
 
+  // a write returns no read data
+  task automatic check_write_rdata(input logic [11:0] addr);
+    if (apb_rdata !== 32'h0)
+      report_error($sformatf("apb_rdata is %h in the access phase of a write to %h", apb_rdata, addr));
+  endtask
+
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic slverr, output int waits);
     apb_sel = 1'b1;
@@ -348,6 +379,8 @@ module fecd_tb;
     waits = 0;
     #1.0;
     while (apb_ready !== 1'b1) begin
+      if (write)
+        check_write_rdata(addr);
       if (apb_ready !== 1'b0)
         report_error($sformatf("apb_ready is %b at address %h", apb_ready, addr));
       waits++;
@@ -358,6 +391,8 @@ module fecd_tb;
       pclk_step();
       #1.0;
     end
+    if (write)
+      check_write_rdata(addr);
     rdata = apb_rdata;
     slverr = apb_slverr;
     pclk_step();
@@ -732,6 +767,19 @@ module fecd_tb;
       "apb_reset":
         if (reset_count > 1)
           case_fault("a core reset in the APB reset run");
+      "drop_burst":
+        if (cnt_mem[CNT_DROPPED] < 8)
+          case_fault($sformatf("%0d dropped retries in the drop burst case, fewer than a burst of eight",
+                               cnt_mem[CNT_DROPPED]));
+      "last_record": begin
+        if (!held_reset)
+          case_fault("the last record case does not end in a held core reset");
+        if (cnt_mem[CNT_FRAME_ERRORS] == 0)
+          case_fault("no re-framing before the held core reset");
+        for (int i = CNT_LAST_FAIL_COMPONENTS; i <= CNT_LAST_RETRIES_OK; i++)
+          if (cnt_mem[i] == 0)
+            case_fault($sformatf("%s is 0 in the last record case", count_name(i - 2)));
+      end
       default: ;
     endcase
   endtask
@@ -746,8 +794,8 @@ module fecd_tb;
     void'($value$plusargs("pclk_offset_ns=%f", pclk_offset_ns));
 
     case (test_name)
-      "workload", "clean", "high_noise", "retry", "dr3_race", "dr8_deltas", "framing", "apb", "apb_reset",
-      "core_reset": ;
+      "workload", "clean", "high_noise", "retry", "dr3_race", "dr8_deltas", "drop_burst", "framing",
+      "last_record", "apb", "apb_reset", "core_reset": ;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -758,6 +806,8 @@ module fecd_tb;
     load_case();
     $display("NOTE test %s, case %s: %0d input lines, %0d output rows, counters at cycle %0d", test_name,
              case_name, in_lines, exp_rows, count_cycle);
+    if (held_reset)
+      $display("NOTE core reset held from cycle %0d to the end", held_from);
     if (in_lines > 0)
       drive_line(0);
     loaded = 1'b1;
