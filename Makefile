@@ -23,8 +23,8 @@ include tools/flow.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all platform synth floorplan place equiv early check-floorplan check-floorplan-faults check-place-faults feed-points picture test FORCE
-all: place
+.PHONY: all platform synth floorplan place cts route eco gds final signoff equiv early check-floorplan check-floorplan-faults check-place-faults feed-points picture test FORCE
+all: final
 
 # A stage is redone when the content of its inputs changes: each key holds a
 # hash of its inputs and is rewritten only when that hash differs, and every
@@ -104,6 +104,84 @@ $(BUILD)/placed.def: $(KEYS)/place.key
 
 place: $(BUILD)/placed.def
 
+# timing of a stage behind the clock tree in both modes: $(1) database,
+# $(2) report stem, $(3) placement or extraction
+define report_stage
+	for mode in func shift; do \
+	  PLATFORM_DIR=$(abspath $(PLATFORM7)) STAGE_DB=$(abspath $(1)) MODE=$$mode PARASITICS=$(3) \
+	  SDC=$(abspath constraints)/fecd_$$mode.sdc REPORT=$(abspath $(REPORTS))/$(2)_$$mode.txt \
+	  $(call run_layout_script,flow/report_stage.tcl,$(BUILD)/$(2)_$$mode.log); \
+	done
+endef
+
+# clock tree, the memories on it, and setup and hold repair at both corners
+$(KEYS)/cts.key: $(BUILD)/placed.def flow/config.mk flow/config_route.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/port_buffers.tcl \
+                 flow/clock_report.tcl flow/report_stage.tcl flow/timing_by_unit.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,$(THREADS) $(DONT_USE))
+
+$(BUILD)/cts.def: $(KEYS)/cts.key
+	$(ORFS_MAKE) do-4_1_cts do-4_cts
+	STAGE_DB=$(abspath $(ORFS_RESULTS)/4_cts.odb) OUT=$(abspath $(BUILD)/cts) \
+	  $(call run_layout_script,flow/write_views.tcl,$(BUILD)/cts_views.log)
+	cp $(ORFS_RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	cp $(ORFS_WORK)/reports/asap7/fecd/base/4_clock_tree*.rpt $(REPORTS)/
+	$(call report_stage,$(BUILD)/cts.odb,timing_cts,placement)
+
+cts: $(BUILD)/cts.def
+
+# global route with repair, antennas, detailed route and filler cells
+$(KEYS)/route.key: $(BUILD)/cts.def flow/config.mk flow/config_route.mk flow/fill_rows.tcl flow/report_stage.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,$(THREADS) $(DONT_USE))
+
+$(BUILD)/routed.def: $(KEYS)/route.key
+	$(ORFS_MAKE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_DB=$(abspath $(ORFS_RESULTS)/5_route.odb) OUT=$(abspath $(BUILD)/routed) \
+	  $(call run_layout_script,flow/write_views.tcl,$(BUILD)/routed_views.log)
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/routed.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(BUILD)/routed.sdc
+	cp $(ORFS_WORK)/reports/asap7/fecd/base/5_route_drc.rpt $(REPORTS)/
+	$(call report_stage,$(BUILD)/routed.odb,timing_routed,extraction)
+
+route: $(BUILD)/routed.def
+
+# engineering changes on the routed design for the last violations
+$(KEYS)/eco.key: $(BUILD)/routed.def flow/config.mk flow/config_route.mk flow/eco.tcl flow/report_stage.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call stamp,$(THREADS) $(DONT_USE))
+
+$(BUILD)/eco.def: $(KEYS)/eco.key
+	PLATFORM_DIR=$(abspath $(PLATFORM7)) IN_DB=$(abspath $(BUILD)/routed.odb) \
+	  OUT_DB=$(abspath $(ORFS_RESULTS)/5_route.odb) SDC=$(abspath $(FUNC_SDC)) THREADS=$(THREADS) \
+	  REPORTS_DIR=$(abspath $(REPORTS)) DONT_USE_CELLS="$(DONT_USE)" \
+	  $(call run_layout_script,flow/eco.tcl,$(BUILD)/eco.log)
+	cp $(BUILD)/routed.sdc $(ORFS_RESULTS)/5_route.sdc
+	STAGE_DB=$(abspath $(ORFS_RESULTS)/5_route.odb) OUT=$(abspath $(BUILD)/eco) \
+	  $(call run_layout_script,flow/write_views.tcl,$(BUILD)/eco_views.log)
+	$(call report_stage,$(ORFS_RESULTS)/5_route.odb,timing_eco,extraction)
+
+eco: $(BUILD)/eco.def
+
+# final database, netlist and the GDS merged with the cells' layouts
+$(KEYS)/final.key: $(BUILD)/eco.def flow/config.mk flow/config_route.mk flow/save_image.tcl FORCE
+	$(call stamp,$(THREADS))
+
+$(BUILD)/final.def: $(KEYS)/final.key
+	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(ORFS_RESULTS)/6_final.def $@
+	DEF=$(abspath $@) PLATFORM_DIR=$(abspath $(PLATFORM7)) IMAGE=$(abspath runs/layout.png) \
+	  $(call run_open_script,flow/save_image.tcl,$(BUILD)/layout_picture.log)
+
+gds: $(BUILD)/final.def
+final: $(BUILD)/final.def
+
+# the whole sign-off run on the final layout, then the project's own checks;
+# both run, and either failing fails the target
+SIGNOFF_CORES := 4
+signoff: $(BUILD)/final.def
+	signoff run signoff/fecd.toml -j $(SIGNOFF_CORES) --out build/signoff/fecd; status=$$?; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+
 # equivalence of the placed netlist and the RTL
 $(KEYS)/equivalence.key: $(RTL) $(BUILD)/placed.def $(EQUIVALENCE_JOB) tools/flow.mk FORCE
 	$(call stamp,$(THREADS))
@@ -158,9 +236,19 @@ picture: $(BUILD)/placed.def
 
 # testbench and design checks
 test:
-	signoff run signoff/fecd.toml --only lock,design,bench --out $(BUILD)/test
+	signoff run signoff/fecd.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/test
 
 FORCE:
 
 # the project's own checks beside the sign-off command
 -include tools/checks.mk
+
+# lane counts: 3 and 4 elaborate, every other value fails (DR14)
+check-lanes:
+	scripts/check_lanes.sh rtl
+
+# the same check on a copy of the RTL without the lane-count guard, which it must fail
+check-lanes-faults:
+	rm -rf $(BUILD)/lanes_faults && mkdir -p $(BUILD) && cp -r rtl $(BUILD)/lanes_faults
+	sed -i '/$$error("LANES/d' $(BUILD)/lanes_faults/fecd_sched.sv
+	if scripts/check_lanes.sh $(BUILD)/lanes_faults; then echo "the lane check passed an unguarded RTL"; exit 1; fi

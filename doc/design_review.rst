@@ -24,8 +24,8 @@ last column says what has run since.
      - A taken result commits its own component by a plain write of the word it read XOR
        its own delta; lane reads see queued deltas by forwarding; only neighbour deltas use
        read-modify-write, in slots freed by clean components (update rules 1, 4, 5).
-     - bench run ``workload`` (BUBBLES read as 0); assertion that each lane gets 128 slots
-       in every read frame
+     - bench run ``workload``: BUBBLES reads 0 (run 06); the RTL assertion that each lane
+       gets 128 slots in every read frame holds in every bench run
    * - DR2
      - A delta from the age-5 pass of set 15 in epoch 20 lands in the memory that now holds
        set 20, and a good bit of B(20) is flipped at age 2.
@@ -33,28 +33,31 @@ last column says what has run since.
      - Update units know their set; deltas, results and retries for a set that is not live
        are dropped, while the bit is still flipped in the store; the queue of the memory
        that starts forming is emptied.
-     - assertion that only the former writes a memory while its set forms; bench run
-       ``noise`` against the model
+     - the RTL assertion that only the former writes a memory while its set forms holds in
+       every bench run; bench run ``high_noise`` matches the model
    * - DR3
      - Bit (121, 122) of B(k) is found by the age-3 lane in component 121 of set *k* and by
        the age-2 lane in component 122 of set *k* + 1; both flips land and cancel.
      - S
      - A result is discarded if a delta for its component was queued after its read, and at
        most one result is taken a cycle, oldest set first (update rules 2, 3).
-     - bench run ``dr3``, a case made by the model so that two lanes meet on one bit
+     - bench run ``dr3_race``: three races made by the model, each bit committed once,
+       rows and counters match
    * - DR4
      - After reset the lanes decode memories that were never written, and the block before
        the first is taken as zero.
      - S
      - A live bit per set gates lanes, retries and update units; the first block after
        framing only loads the column state and is not sent.
-     - bench run ``core_reset``; the four-state simulation after reset
+     - bench run ``core_reset``; the four-state reset simulation (``make xcheck``) on the
+       RTL and the synthesized netlist
    * - DR5
      - The hold bank's clock gate is closed during reset, so the bank keeps the interrupted
        block.
      - S
      - fecd_clock_gate is enabled while its domain is in reset.
-     - the four-state simulation; bench run ``core_reset``
+     - the four-state reset simulation and bench run ``core_reset``. No register with a
+       reset sits behind a clock gate, so the gate's enable in reset is not observed by it
    * - DR6
      - presetn clears the record receiver's last-seen toggle, so a stale record is captured
        twice after an APB reset; a core reset alone leaves the core on defaults while the
@@ -64,14 +67,15 @@ last column says what has run since.
        from its synchronized request; the register side resends ``CTRL`` after the core
        leaves reset.
      - bench runs ``core_reset`` and ``apb_reset``, each with an access in the first cycle
-       after the reset ends
+       after the reset ends; ``last_record`` reads a record after a re-frame
    * - DR7
      - At BER 1e-2 a block brings 164 errors and the store's 128 row updates an epoch are
        exceeded; an overflowing flip queue would lose corrections.
      - S
      - A result commits only if its flip and update queues have room, else it is deferred
        and counted (update rule 6); the design point is BER 6e-3.
-     - bench run ``noise`` at BER 1.2e-2 against the model, with DEFERRED read over APB
+     - bench run ``high_noise`` at BER 1.2e-2: 1,108 deferrals read over APB, rows match
+       the model
    * - DR8
      - Deltas d1 and d2 for component 17 are applied by two read-modify-writes that both
        read the old word, so d1 is lost.
@@ -79,13 +83,14 @@ last column says what has run since.
      - Queued deltas for one component are merged; a read-modify-write never starts on a
        component whose earlier write has not landed (update rule 5); the register file's
        read during a write returns the old word, as its model states.
-     - bench run ``dr8``, a case with back-to-back deltas to one component
+     - bench run ``dr8_deltas``: merges, held read-modify-writes and forwarding at
+       retirement, rows and counters match
    * - DR9
      - With a lane depth of 6, components 121 to 127 of every set get only three passes.
      - S
      - The read frame leads the former's frame, so every pass is full and the last commit
        lands before the output reads.
-     - the slot assertion of DR1; ``FIGURE latency_cycles`` at most 910 in every run
+     - the slot assertion of DR1; ``FIGURE latency_cycles`` is 904 in every run
    * - DR10
      - The decode channel between the metadata columns is 27 to 38 um wide against 38.5 um
        needed.
@@ -119,4 +124,5 @@ last column says what has run since.
      - M
      - LANES is 3 or 4; elaboration fails for 5 with its own message, and for any value
        outside 3 to 5.
-     - an elaboration with LANES = 6, seen to fail
+     - ``make check-lanes``: LANES = 2, 5 and 6 fail elaboration with their messages, 3 and
+       4 elaborate; the check fails on an RTL without the guard

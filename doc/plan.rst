@@ -195,8 +195,11 @@ the formation of set *e* in the same memory, fall as follows:
      - last read slot of RF(e-1): the age-5 lane reads component 127 of set *e* - 6; last
        cycle in which its update unit may start a read-modify-write
    * - 128 *e* - 2
-     - RF(e) starts: set *e* - 6 is no longer live; its delta queue is emptied; deltas,
-       retries and engine results for it are dropped from here on
+     - RF(e) starts: set *e* - 6 is no longer live; deltas, retries and engine results for
+       it are dropped from here on
+   * - 128 *e* - 1
+     - the age-5 read of component 127 takes its forwarded delta; the delta queue is
+       emptied at the end of this cycle
    * - 128 *e* + 3
      - last commit decision of set *e* - 6 (component 127)
    * - 128 *e* + 4
@@ -204,7 +207,7 @@ the formation of set *e* in the same memory, fall as follows:
        RF(e-1)
    * - 128 *e* + 5
      - the former writes component 0 of set *e*; the retiring set's record is taken from
-       the state at the start of this cycle
+       the state at the start of this cycle, and reaches the record accumulator in the next
    * - 128 *e* + 132
      - the former writes component 127 of set *e*
    * - 128 *e* + 133
@@ -232,7 +235,9 @@ reads in later cycles.
    from the queue (forwarding).
 2. A lane result is stale, and is not taken, if its component was modified in the four
    cycles from forwarding to the cycle before its decision. Modifications are the deltas
-   queued by a taken result and the component that the taken result commits itself.
+   queued by a taken result, the component that the taken result commits itself, and the
+   deltas dropped because their set is no longer live, which count in their own cycle and
+   the next (the age-5 read of the last slot forwards one cycle after such a drop).
 3. At most one result that flips bits is taken in a cycle. Candidates are taken oldest set
    first, a lane's result before the erasure engine's for the same set, and the first
    candidate with room is taken. Every other candidate is deferred and counted, and its
@@ -249,7 +254,7 @@ reads in later cycles.
    overlaps a lane's read of the same word.
 6. A result commits only if the flip queues and the neighbour update queues that it needs
    have room, counted from the queues' state at the start of the cycle. When an update
-   queue holds six or more of its eight entries and the lane wants to read, the unit takes
+   queue holds 14 or more of its 16 entries and the lane wants to read, the unit takes
    the read slot (a bubble, counted) if it has a delta that it may apply.
 
 A flip at position *q* of component *c* of set *s* changes bit (row *q*, column *c*) of
@@ -278,9 +283,11 @@ Four 256 x 128 single-port memories hold eight block slots. Row *j* of B(e) is i
 *j* mod 4 at address (*e* mod 8) x 32 + *j* / 4. Relative to *t0*, memory *m* is written by
 the entry in cycles *m* + 3 (mod 4), read by the output in cycles *m* + 1, and free in
 cycles *m* and *m* + 2, where the hard-decision update reads and writes back one row.
-The store can therefore apply 128 row updates an epoch.
+The store can therefore apply 128 row updates an epoch. Columns 111 to 127 are never sent,
+so the store writes them as zero and their flips, which still take queue entries, change
+nothing.
 
-Each memory has a flip queue of eight entries (block slot, row, column). In its read cycle
+Each memory has a flip queue of 17 entries (block slot, row, column). In its read cycle
 the update takes the lowest-numbered entry, gathers every entry for the same row into one
 mask, reads the row, and writes it back XOR the mask two cycles later.
 
@@ -300,7 +307,11 @@ Records
 
 When a set retires, its record holds the number of components that are not clean and the
 retries issued and taken for it. Records and the event counts travel to the register side
-as described in *Ports and registers*.
+as described in *Ports and registers*. An event reaches the record accumulator one cycle
+after it is decided, so events decided in a flush cycle, or in the cycle before one, are not
+counted; framing errors always are. When one result sends several flips to one flip queue,
+or several deltas to one delta queue, they take the lowest free entries in ascending order
+of position.
 
 Clocks, resets and test
 -----------------------

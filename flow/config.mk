@@ -51,3 +51,6 @@ export SETUP_SLACK_MARGIN = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# the stages from the clock tree on
+include $(FLOW_DIR)/config_route.mk

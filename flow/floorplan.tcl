@@ -95,6 +95,22 @@ set entry_width [snap [expr {$west_width * $first_entry_area / ($first_entry_are
 set channel_width [expr {$west_width - $entry_width}]
 set column_a_x [expr {$core_x0 + $entry_width}]
 set column_b_x [expr {$column_a_x + $set_step + $channel_width}]
+
+# Column B steps west, a site at a time, until an M5 track crosses its west
+# pins 18 nm from the memories' edge. Where the track crossed them 6 nm from
+# the edge, as the bands alone put it, the router left about 1,000 spacing
+# faults and shorts at these pins (run 06 in runs/).
+set m5_offset 0.012
+set m5_pitch 0.048
+for {set step 0} {$step < 8} {incr step} {
+  set track [expr {$m5_offset - $column_b_x}]
+  set track [expr {$track - floor($track / $m5_pitch) * $m5_pitch}]
+  if {abs($track - 0.018) < 0.001} {
+    break
+  }
+  set column_b_x [expr {$column_b_x - 0.054}]
+}
+set channel_width [expr {$column_b_x - $column_a_x - $set_step}]
 utl::info FLW 902 [format "bands: entry %.3f um, decode channel %.3f um, hard-decision %.3f um,\
   metadata columns at %.3f and %.3f um" $entry_width $channel_width $hd_band $column_a_x $column_b_x]
 
@@ -115,11 +131,12 @@ for {set slot 0} {$slot < 3} {incr slot} {
 # hard-decision pairs
 # Flush with the south and east edges. In each pair the memories face each
 # other across a pin channel that holds their read-modify-write logic, and the
-# two pairs stand back to back.
+# two pairs stand back to back, one site apart: their M4 obstructions reach
+# their edges, and abutted they stood 20 nm apart, under the M4 spacing.
 set east [expr {$core_x1 - $hd_step}]
 set hd_x [list \
-  [expr {$east - 3 * $hd_step - 2 * $channel_step}] \
-  [expr {$east - 2 * $hd_step - $channel_step}] \
+  [expr {$east - 3 * $hd_step - 2 * $channel_step - 0.054}] \
+  [expr {$east - 2 * $hd_step - $channel_step - 0.054}] \
   [expr {$east - $hd_step - $channel_step}] \
   $east]
 set hd_orientation {MY R0 MY R0}
@@ -127,6 +144,9 @@ for {set index 0} {$index < 4} {incr index} {
   place_fixed [dict get $hd_rams $index] [lindex $hd_x $index] $core_y0 [lindex $hd_orientation $index]
 }
 set hd_top [expr {$core_y0 + $hd_height}]
+if {$column_b_x + $set_width > [lindex $hd_x 0]} {
+  utl::error FLW 903 "metadata column B overlaps the hard-decision pairs"
+}
 
 # pins
 # Input rows on the west edge and output rows on the east edge above the
@@ -135,8 +155,6 @@ set hd_top [expr {$core_y0 + $hd_height}]
 # reset at the north-east corner, where the clock spine ends.
 set m4_offset 0.012
 set m4_pitch 0.048
-set m5_offset 0.012
-set m5_pitch 0.048
 
 proc track {value offset pitch} {
   expr {$offset + round(($value - $offset) / $pitch) * $pitch}

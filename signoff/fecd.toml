@@ -1,4 +1,4 @@
-include = "signoff/fecd.limits.toml"
+include = ["signoff/fecd.limits.toml", "flow/feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -60,3 +60,6 @@ reason = "control word held from the request toggle until the acknowledge return
 
 [power]
 workload = "test=workload"
+
+[platform]
+lef = ["build/platform7/lef/asap7_tech_1x_201209.lef", "build/platform7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]

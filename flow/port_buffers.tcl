@@ -1,0 +1,79 @@
+# A buffer between each port and the logic behind it. The scan chains end on
+# flops that also feed logic, and the reset synchronizer takes rst_n straight
+# from its pin; each such port gets a buffer of its own beside its pin. Clock
+# ports are left to the tree.
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc port_location {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set added 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getName] in $clock_ports || [$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    set bare [lmap iterm $loads {expr {[is_buffer [$iterm getInst]] ? [continue] : $iterm}}]
+    if {![llength $bare]} {
+      continue
+    }
+  } else {
+    if {$driver eq "" || ([is_buffer [$driver getInst]] && ![llength $loads])} {
+      continue
+    }
+  }
+
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
+  set new_net [odb::dbNet_create $block "port_net_$name"]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer_input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set buffer_output $iterm
+    }
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    $buffer_input connect $net
+    $buffer_output connect $new_net
+    foreach iterm $bare {
+      $iterm connect $new_net
+    }
+  } else {
+    $port disconnect
+    $port connect $new_net
+    $buffer_input connect $net
+    $buffer_output connect $new_net
+  }
+  lassign [port_location $port] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+global_connect
+utl::info FLW 955 "$added ports given a buffer of their own"
