@@ -98,26 +98,30 @@ last column says what has run since.
      - The output unit and erasure engine sit above the hard-decision pairs, which are
        flush with the south and east edges; the bands are derived again from the first
        placement.
-     - first placement's utilization and congestion; the floorplan check in CI
+     - the floorplan check in CI (47 items, run 05); run 07 routed the channel with 43
+       tracks of global-route overflow and no router violation
    * - DR11
      - The hard-decision pairs draw 2.3 W/mm2; one feed point per bump gives 3.9% drop.
      - S
      - Each bump feeds every M7 strap under its pad, the straps over the pairs use the full
        20% of tracks, and the drop is derived in the plan before the grid is drawn.
-     - sign-off ``ir`` with the bump feed points as sources
+     - sign-off ``ir`` with the bump feed points as sources (run 08): VDD 3.48% and VSS
+       6.81%, both over the limit; open
    * - DR12
      - About 10,000 hold and scan buffers are needed, against 5,000 budgeted; the typical-only
        SRAM view hides about 90 ps at SS.
      - M
      - The estimate carries 10,000 buffers, the write mask is tied, and SRAM reads are
        budgeted at 305 ps and marked as estimates.
-     - cell counts after the tree and repair in the runs table
+     - run 07: 12,128 hold buffers, 121,123 cells after routing against 103,974 after
+       synthesis; the estimate was low
    * - DR13
      - An 80 ps skew budget can put the tx_ registers 60 ps from the mean arrival, outside
        the 30 ps window.
      - M
      - Port registers are budgeted within 30 ps of the mean arrival.
-     - sign-off ``clocks``; the project's skew script
+     - run 07: no register on a port path more than 15.9 ps from the mean arrival at
+       either corner; sign-off ``clocks`` had not reported in run 08
    * - DR14
      - LANES = 6 needs a seventh live set and 1,024 cycles of latency; LANES = 5 needs an
        undefined age-1 path.

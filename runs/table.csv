@@ -17,3 +17,13 @@ run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 05,2f525ea4c045,placed,func,-9.5,-20.5,,0.0993,,,
 05,2f525ea4c045,placed and setup repaired,func,44.3,0.0,-2.4,0.0993,,21258,
 05,2f525ea4c045,placed and setup repaired,shift,3411.0,0.0,-2.4,0.0993,,21258,
+06,243cbb1e2dc1,routed with column B as placed,func,,,,30,1063,22228,
+06,243cbb1e2dc1,routed and extracted,func,42.4,0.0,8.3,35,0,22194,
+06,243cbb1e2dc1,routed and extracted,shift,3612.1,0.0,8.3,35,0,22194,
+06,243cbb1e2dc1,sign-off slack,func,58.0,0.0,7.6,,,,
+07,01d2b8c72be5,synthesis,func,,,,,,21504.7,103974
+07,01d2b8c72be5,placed and setup repaired,func,50.0,0.0,,0.0998,,23762,
+07,01d2b8c72be5,clock tree and repair,func,34.5,0.0,10.0,,,23674,
+07,01d2b8c72be5,routed and extracted,func,19.5,0.0,-3.5,33,0,24619,
+07,01d2b8c72be5,after the change stage,func,19.5,0.0,4.0,33,0,24619,121123
+07,01d2b8c72be5,after the change stage,shift,3685.5,0.0,4.0,33,0,24619,121123
