@@ -3,7 +3,9 @@
 # Each rail has bumps on a 50 um grid from the die's origin, VDD at 25 um and
 # VSS at 50 um in both directions, so the two grids are offset by half a
 # pitch. A bump's 16 um pad feeds every M7 strap of its rail that runs under
-# it, at the bump's height. Bumps whose pad does not lie on the die are left out.
+# it, at the bump's height. The bump grid is the chip's and runs on past the
+# block's edges, so a pad that crosses the die edge still feeds the straps
+# under its part on the die.
 # env: DEF, PLATFORM_DIR, OUT
 
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -38,8 +40,8 @@ foreach {net first} {VDD 25.0 VSS 50.0} {
     }
   }
   set points {}
-  for {set x $first} {$x + $pad / 2 <= $die_x} {set x [expr {$x + $pitch}]} {
-    for {set y $first} {$y + $pad / 2 <= $die_y} {set y [expr {$y + $pitch}]} {
+  for {set x $first} {$x - $pad / 2 < $die_x} {set x [expr {$x + $pitch}]} {
+    for {set y $first} {$y - $pad / 2 < $die_y && $y <= $die_y} {set y [expr {$y + $pitch}]} {
       foreach strap $straps {
         lassign $strap strap_x low high
         if {abs($strap_x - $x) <= $pad / 2 && $y >= $low && $y <= $high} {
