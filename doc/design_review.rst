@@ -105,8 +105,8 @@ last column says what has run since.
      - S
      - Each bump feeds every M7 strap under its pad, the straps over the pairs use the full
        20% of tracks, and the drop is derived in the plan before the grid is drawn.
-     - sign-off ``ir`` with the bump feed points as sources (run 08): VDD 3.48% and VSS
-       6.81%, both over the limit; open
+     - sign-off ``ir`` with the bump feed points as sources: VDD 3.48% and VSS 4.57%
+       (run 09, 6.81% in run 08), both over the limit; open
    * - DR12
      - About 10,000 hold and scan buffers are needed, against 5,000 budgeted; the typical-only
        SRAM view hides about 90 ps at SS.

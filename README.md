@@ -19,10 +19,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) unless stated. Each names its run in `runs/`; the layout runs
-07 and 08 are built from the RTL of commit 8f82afe, the bench runs from commit 9eaf2cc.
+07 to 09 are built from the RTL of commit 8f82afe, the bench runs from commit 9eaf2cc.
 
 | target | specification | measured | run |
 |---|---|---|---|
+| power | no limit | 115 mW on the workload (SRAM power from the specification's figures) | 09 |
 | core clock, setup | 1,000 ps, 30 ps uncertainty, 5% derates | +34.4 ps worst slack, sign-off slack check passes in both modes at SS, TT, FF | 08 |
 | hold | 8 ps uncertainty at SS and FF | +5.7 ps worst slack at FF | 08 |
 | block spacing | 128 cycles | 128 (`FIGURE block_cycles`, workload) | bench_and_mutants |
@@ -31,7 +32,7 @@ Figures at SS (0.63 V, 100 C) unless stated. Each names its run in `runs/`; the 
 | insertion delay | 350 ps from the clk pin | 333.5 ps mean, 372.7 ps at the latest register: missed | 07 |
 | SLVT share | at most 25% | 7.4% placed (run 05); not measured on the routed design | 05 |
 | power straps | at most 20% of tracks on M5, M6, M7 | 13.3%, 19.2%, 17.5% | 05 |
-| static IR drop | 3% per rail | VDD 3.48%, VSS 6.81%: missed | 08 |
+| static IR drop | 3% per rail | VDD 3.48%, VSS 4.57%: missed | 09 |
 | layers | no M8, M9, V7, V8 | routed on M2 to M7 on the derived seven-layer set-up; the own shape check has not run on the GDS | 07 |
 | cells | about 50,000 (estimate); 100,000 planned in the limits | 103,974 after synthesis, 121,123 placed and routed | 07 |
 
