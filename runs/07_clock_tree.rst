@@ -2,10 +2,10 @@ Run 07: trunk, H-tree and leaf trees
 =====================================
 
 RTL 01d2b8c72be5, with the deeper update and flip queues, synthesized to
-103,974 cells, 19,464 of them registers, and 21,504.7 um2 with the
+102,331 cells, 19,465 of them registers, and 21,405.7 um2 with the
 memories' Liberty area. It was placed in the floorplan of run 06 with the
 flow unchanged: the setup repair of the placement took the worst slack from
--78.9 ps to +50.0 ps with ideal clocks. The clock tree of the plan then
+-68.4 ps to +46.8 ps with ideal clocks. The clock tree of the plan then
 replaced the builder's own tree of run 06.
 
 The core clock's trunk leaves the pin at the north-east corner with a buffer,
@@ -37,7 +37,8 @@ branch round by round had added 27 buffers and 50 ps; the target is now the
 latest branch as built.
 
 Results on the routed design, extracted (``build/fecd/reports/timing_eco_*``),
-against the builder's own tree on the same netlist:
+against the builder's own tree on an earlier synthesis of the revised RTL
+(103,974 cells, taken through the same flow):
 
 .. list-table::
    :header-rows: 1
@@ -65,14 +66,15 @@ against the builder's own tree on the same netlist:
      - 12,128 and 1
 
 The own tree has 6 ps less skew and 835 fewer hold buffers, for 55 ps more
-latency. The plan's budget of 350 ps of insertion from the pin is met by the
+latency; the two netlists differ by 1,643 cells, so the buffer count says
+little. The plan's budget of 350 ps of insertion from the pin is met by the
 mean arrival and missed by 22.7 ps at the latest register, late derates
 included. Along a path to tap 2 at the slow corner, with placement wires and
 late derates, the trunk takes 110 ps to the root's input, the root 41 ps, the
-arm 41 ps and the tap 38 ps, and the leaf tree below 127 ps. The builder's own run on this
-netlist also gave 531 ports a second buffer, because the port check did not
-know the hold cells (HB1) at the ports for buffers; it now does, and 28 ports
-get one.
+arm 41 ps and the tap 38 ps, and the leaf tree below 127 ps. The run with the
+builder's own tree also gave 531 ports a second buffer, because the port
+check did not know the hold cells (HB1) at the ports for buffers; it now
+does, and 28 ports get one.
 
 Global routing left 43 tracks of overflow on 43 gcell edges, all with free
 tracks. The tightest place, 104% of what detailed routing can fill, lies in

@@ -1,44 +1,95 @@
 Run 08: first whole sign-off run
 ================================
 
-``signoff run signoff/fecd.toml`` was run whole on the routed, changed and
-merged layout of run 07 (RTL of commit 8f82afe, digest 01d2b8c72be5: the
-deeper queues, before the staleness change of commit 0315966), with the M7 bump
-feed points of ``flow/feed_points.toml`` as supply sources and the workload's
-activity. The run had not finished when this record was written, after 85
-minutes; only the checks below had reported. Its own output (``build/g2/so_b``):
+``signoff run signoff/fecd.toml --record -j 4`` was run whole on the routed,
+changed and merged layout of run 07 (RTL 01d2b8c72be5), with the M7 bump
+feed points of ``flow/feed_points.toml`` as supply sources, the VSS bumps at
+x = 250 um included as in run 09, and the workload's activity. It took 106
+minutes (``build/g2/so1``). An earlier run of the timing and layout groups
+alone on the same layout, with the bumps at x = 250 um left out, is kept in
+``build/g2/so_b`` for its drop figures.
 
 .. code-block:: text
 
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  macros       11 of 11 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  slack        36 of 36 items passed
-         note: paths that touch fakeram_256x128, fakeregfile_128x64 are estimates: the timing views are typical only
-   PASS  corners      11 of 11 items passed
-   PASS  power        4 of 4 items passed
-   PASS  routing      6 of 6 items passed
-   FAIL  ir           0 of 2 items passed
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 31 unread inputs not listed under [[allow]] what = "unread_input":
+           apb_wdata[10], apb_wdata[11], apb_wdata[12], apb_wdata[13], apb_wdata[14] and 26 more
+   ERROR rtl          0 of 1 items passed
+         error run: read_slang: yosys had not finished after 15 minutes ...; read_verilog: yosys exited
+           with 1: rtl/fecd_hd_upd.sv:188: ERROR: Failed to detect width of signal access `\allocate.free_choice'!
+   OPEN  ir           0 of 2 items passed
          fail drop/VDD: 3.484 % (at most 3), 24.4 mV at u_set_ram[5].u_set_ram.u_macro (163.966, 45.024)
-         fail drop/VSS: 6.8121 % (at most 3), 47.7 mV at u_hd_ram[3].u_hd_ram.u_macro (246.932, 44.064)
+         fail drop/VSS: 4.5657 % (at most 3), 32 mV at u_set_ram[2].u_set_ram.u_macro (70.546, 44.64)
+   FAIL  gatesim      23 of 24 items passed
+         fail synth/test=workload: fails from seed2: BENCH FAIL, after: ERROR cycle 4680: blocks left
+           128 to 1104 cycles apart, expected 128
+   ERROR sdc, exceptions, clocks, constrained
+         error run: openroad had not finished after 60 minutes; see timing/func/SS/audit.log
+   PASS  lock, design, size, placement, grid, crossings, lvs, equiv, electrical, parasitics, slack,
+         corners, power, coverage, macros, bench, routing, mutants, drc, goals
+   SIGNOFF FAIL fecd (not signed off): 20 passed; failed: gatesim, rtl, structure, clocks, sdc,
+     constrained, exceptions; open: ir
 
-Worst slack in the timing reports of the run (``timing/MODE/CORNER``), func
-mode: setup +34.4 ps at SS, hold +5.7 ps at FF.
+Figures of the run (``report.json``; the slack is the same in both modes):
 
-Not reported when this record was written: exceptions, clocks, sdc, constrained, gatesim,
-equiv, rtl, structure, crossings, size, drc, lvs, goals and record. The
-exceptions audit at SS alone ran for over 50 minutes. No figure was recorded in
-``runs/signoff.csv``.
+.. list-table::
+   :header-rows: 1
 
-Diagnosis of the drop: the VSS bumps sit at x = 50, 100, 150, 200 and 250 um,
-and ``flow/feed_points.tcl`` drops a bump whose 16 um pad would cross the die
-edge (257.5 um wide), so the hard-decision pairs along the east edge, the
-block's densest power, have no VSS feed east of x = 204 um; the drop peaks at
-u_hd_ram[3]. The VDD drop peaks at metadata column B, between bump rows. The
-plan's estimate of 1.3% assumed straps fed at both ends every 50 um. Next fix:
-feed the straps under the part of an edge pad that lies on the die instead of
-dropping the bump, and widen the M6 straps over the pairs within the 20% of
-tracks, then run ``--only ir,power``.
+   * - corner
+     - func setup (ps)
+     - shift setup (ps)
+     - hold (ps)
+   * - SS
+     - 34.4
+     - 3,701.6
+     - 18.5
+   * - TT
+     - 289.6
+     - 4,076.8
+     - 10.9
+   * - FF
+     - 376.2
+     - 4,283.2
+     - 5.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells, utilisation
+     - 121,123, 61.7% of the core
+   * - cell area, macro area
+     - 17,152.2 um2, 7,303.3 um2
+   * - wire, vias
+     - 837,496 um, 1,215,998
+   * - router and deck violations
+     - 0 and 0 (the deck ran on 89 of 442 windows; 63,192 markers in 13 rules
+       that stock blocks break are not judged)
+   * - power at TT on the workload
+     - 115.0 mW: macros 72.5, sequential 21.7, combinational 11.7, clock 9.1;
+       leakage 1.5
+   * - static drop
+     - VDD 3.48%, VSS 4.57%
+
+The drop misses on both rails. Fed at the 24 VSS points, with the bumps at
+x = 250 um left out because their pads cross the die's east edge, VSS dropped
+6.81% at u_hd_ram[3]. With those bumps feeding the straps under their part on
+the die, the peak moved to the metadata memories, 31 to 32 mV at both
+columns, and the south band, 25 to 29 mV, which lies up to 50 um below the
+lowest VSS bump row at y = 50 um. The VDD peak, 24.4 mV, lies at column B.
+The memories draw 72.5 mW of the 115 mW (their Liberty power and the
+specification's 4 and 2 mW), far above the plan's figure, and their current
+reaches the grid through 0.12 um M5 straps every 4.32 um. Denser M5 straps
+over the memories, which take 13.3% of the M5 tracks, are the next try.
+
+The four timing audits (sdc, exceptions, clocks, constrained) ran out of
+their 60 minutes at the slow corner, as did the read of the RTL (15 minutes);
+``patience = 3`` in ``signoff/fecd.toml`` now triples the time-outs, and
+run 10 repeats those checks. The read_verilog fall-back cannot read the
+generate loop at ``rtl/fecd_hd_upd.sv`` line 188. The unread inputs are the
+APB write data bits that no register holds: CTRL and CMD take bit 0 alone.
+The gate-level workload failed on the synthesized netlist from one random
+start (seed2) and passed on the final netlist from every start, so the
+layout is not its cause. None of these misses was mended here; each stands
+in ``signoff/pending``.

@@ -21,9 +21,12 @@ run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 06,243cbb1e2dc1,routed and extracted,func,42.4,0.0,8.3,35,0,22194,
 06,243cbb1e2dc1,routed and extracted,shift,3612.1,0.0,8.3,35,0,22194,
 06,243cbb1e2dc1,sign-off slack,func,58.0,0.0,7.6,,,,
-07,01d2b8c72be5,synthesis,func,,,,,,21504.7,103974
-07,01d2b8c72be5,placed and setup repaired,func,50.0,0.0,,0.0998,,23762,
+07,01d2b8c72be5,synthesis,func,,,,,,21405.7,102331
+07,01d2b8c72be5,placed and setup repaired,func,46.8,0.0,,0.0998,,23762,
 07,01d2b8c72be5,clock tree and repair,func,34.5,0.0,10.0,,,23674,
 07,01d2b8c72be5,routed and extracted,func,19.5,0.0,-3.5,33,0,24619,
 07,01d2b8c72be5,after the change stage,func,19.5,0.0,4.0,33,0,24619,121123
 07,01d2b8c72be5,after the change stage,shift,3685.5,0.0,4.0,33,0,24619,121123
+08,01d2b8c72be5,sign-off whole run SS,func,34.4,0.0,18.5,,0,24455.5,121123
+08,01d2b8c72be5,sign-off whole run FF,func,376.2,0.0,5.7,,0,24455.5,121123
+08,01d2b8c72be5,sign-off whole run SS,shift,3701.6,0.0,18.5,,0,24455.5,121123

@@ -1,5 +1,7 @@
 include = ["signoff/fecd.limits.toml", "flow/feed_points.toml"]
 design = "design.json"
+# The timing audits and the RTL read of this block outlast the default time-outs.
+patience = 3
 
 [files]
 synth = "build/fecd/synth.v"
