@@ -130,3 +130,51 @@ last column says what has run since.
        outside 3 to 5.
      - ``make check-lanes``: LANES = 2, 5 and 6 fail elaboration with their messages, 3 and
        4 elaborate; the check fails on an RTL without the guard
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked three more cases through it.
+Each held for the plan as written, so no fix was needed; each now has a check of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 34 26
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - DR15
+     - A delta queued just before a lane reads its component is forwarded into the read,
+       and the queued copy is applied again by read-modify-write after the result commits,
+       so the stored syndrome no longer reads zero; a read-modify-write that reads before
+       the commit and writes after it erases the correction.
+     - S
+     - Already in the rules: forwarding removes the delta from the queue (rule 1), a delta
+       queued after forwarding makes the result stale (rule 2), and a read-modify-write never
+       starts within seven slots of the lane (rule 5). Two RTL assertions hold this at every
+       commit: no delta older than the decision is still queued for the component, and no
+       read-modify-write of it is in flight.
+     - every bench run holds both assertions; with forwarding that leaves the delta in the
+       queue, the first assertion fails in eight of the twelve runs
+   * - DR16
+     - A core reset alone after an odd number of record transfers returns the request toggle
+       to 0, and the register side takes a false record.
+     - S
+     - Already in the plan: a core reset alone touches neither the request nor the held
+       record, so a transfer in flight completes. The request returns to 0 only while the
+       register side is in reset too.
+     - ``make regs-test``: a core reset after one and after two records, and during a
+       transfer, changes no counter; the same testbench fails a copy whose request is reset
+       by the core reset alone (``make regs-faults``)
+   * - DR17
+     - A core reset of 4 ns falls between two ``pclk`` edges; the register side never sees it
+       and does not send ``CTRL`` again, so the core runs on the reset value.
+     - S
+     - Already in the plan: the core holds its running status low for 32 cycles after every
+       reset, so the register side sees each reset and sends ``CTRL`` again.
+     - ``make regs-test``: resets of one and four cycles at three places in the ``pclk``
+       period; ``CTRL`` is restored after 66 to 73 cycles; copies without the resend or
+       without the 32-cycle hold fail (``make regs-faults``)

@@ -137,9 +137,13 @@ is the one on the pins in cycle *b* + 3. A re-framing row on the pins in cycle *
 the decoding window in the same way, so ``tx_valid`` is low from cycle *T* + 3.
 
 A core reset alone clears the decoding window, framing and the pending record values that
-have not yet been sent to the register side. A record transfer in flight completes. The
-register side keeps its counters and settings, and sends ``CTRL`` again when it sees the
-core leave reset, so the core runs on ``CTRL``'s reset value until that transfer arrives.
+have not yet been sent to the register side. Events are sent as a record in the cycle after
+they reach the accumulator, unless a transfer is in flight, and a record transfer in flight
+completes. The register side keeps its counters and settings. A core reset of any length,
+down to one cycle of ``clk``, is seen there: ``STATUS`` reads 0 until at least 32 ``clk``
+cycles after the core leaves reset. The register side then sends ``CTRL`` again, so the core
+runs on ``CTRL``'s reset value until that transfer arrives, at most 150 ``clk`` cycles after
+it leaves reset with the nominal clocks.
 
 An APB reset alone clears every register to its reset value. If ``presetn`` is low on the
 pins in ``pclk`` cycles *a* to *b*, the register side is in reset in cycles *a* + 2 to *b* + 2,

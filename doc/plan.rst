@@ -341,9 +341,13 @@ resets inactive. A clock gate is enabled while its domain is in reset, so every 
 it sees the reset.
 
 The records cross from ``clk`` to ``pclk`` by a toggle handshake with held data, and
-``CTRL`` crosses back the same way. Synchronizer stages are not reset. A receiver in reset
-loads its last-seen toggle from its synchronized request, so a reset of one side never
-makes a false transfer. The register side sends ``CTRL`` again when it sees the core leave
+``CTRL`` crosses back the same way. Synchronizer stages are not reset. A receiver's
+last-seen toggle follows its synchronized request in every cycle, in reset too, and a
+receiver in reset takes nothing. A reset of the sending side alone changes neither the
+request nor the held data, so a transfer in flight completes and no false one starts. The
+request returns to 0, with empty data, only while both sides are in reset. The core holds
+its running status low for 32 cycles after every reset, so that the register side sees even
+a one-cycle reset, and the register side sends ``CTRL`` again when it sees the core leave
 reset.
 
 There are 16 scan chains. Chains 0 to 14 hold the ``clk`` domain and are balanced within

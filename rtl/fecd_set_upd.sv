@@ -372,6 +372,16 @@ module fecd_set_upd #(
       dr2_former_only: assert (!(form && pipe_write));
       queue_room: assert (qclr || added_count <= queue_free);
       single_forward: assert ((forward & (forward - 1'b1)) == '0);
+
+      // a committed word already holds every delta queued before its decision
+      if (own_taken) begin
+        for (int k = 0; k < DQ; k++) begin
+          assert (!(queue_valid[k] && queue_dist[k] == 7'd122));
+        end
+        for (int s = 1; s <= 6; s++) begin
+          assert (!(stage_rmw[s] && stage_comp[s] == stage_comp[6]));
+        end
+      end
       for (int k = 0; k < DQ; k++) begin
         assert (2'(merge[0][k] | allocate[0][k]) + 2'(merge[1][k] | allocate[1][k]) + 2'(merge[2][k] | allocate[2][k]) <= 2'd1);
       end
