@@ -16,9 +16,9 @@ CHECK_NETLIST ?= $(firstword $(wildcard build/fecd/final.v) build/fecd/placed.v)
 
 export CHECK_THREADS
 
-.PHONY: checks xcheck xcheck-netlist scan-sim vt-share strap-tracks upper-layers clock-tree clock-tree-placed
+.PHONY: checks xcheck xcheck-netlist regs-test regs-faults scan-sim vt-share strap-tracks upper-layers clock-tree clock-tree-placed
 
-checks: xcheck scan-sim vt-share strap-tracks upper-layers clock-tree
+checks: xcheck regs-test scan-sim vt-share strap-tracks upper-layers clock-tree
 
 # four-state reset check, on the RTL and then on the synthesized netlist
 xcheck:
@@ -31,6 +31,21 @@ xcheck:
 
 xcheck-netlist:
 	XCHECK_OUT=$(CHECKS_OUT)/xcheck tools/xcheck.sh netlist $(CHECK_NETLIST) $(CHECK_PLATFORM)
+
+# reset and crossing cases of the register block
+regs-test:
+	REGS_OUT=$(CHECKS_OUT)/regs tools/regs_sim.sh
+
+# the same testbench on faulty copies of the register block, which it must fail
+regs-faults:
+	@set -e; out=$(CHECKS_OUT)/regs_faults; mkdir -p $$out; \
+	grep -v '^#' tests/cases/regs_faults.txt | while IFS='	' read -r name edit; do \
+	  sed "$$edit" rtl/fecd_regs.sv > $$out/$$name.sv; \
+	  if cmp -s rtl/fecd_regs.sv $$out/$$name.sv; then echo "regs-faults: $$name changes nothing"; exit 1; fi; \
+	  if REGS_OUT=$$out/$$name REGS_RTL="$$out/$$name.sv rtl/fecd_sync.sv" tools/regs_sim.sh > $$out/$$name.log 2>&1; then \
+	    echo "regs-faults: $$name passed the testbench"; exit 1; fi; \
+	  echo "regs-faults: $$name fails: $$(grep -m 3 '^REGS FAIL ' $$out/$$name/poppy.log | tr '\n' ' ')"; \
+	done
 
 # shift through every scan chain of the stitched netlist
 scan-sim:
