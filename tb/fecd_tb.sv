@@ -312,7 +312,8 @@ module fecd_tb;
     logic [191:0] row;
     int interval;
 
-    if (tx_valid === 1'b1 && tx_start === 1'b1) begin
+    // outputs before the power-up reset has acted are not judged
+    if (k >= judge_from && tx_valid === 1'b1 && tx_start === 1'b1) begin
       if (last_start_cycle >= 0) begin
         interval = k - last_start_cycle;
         if (block_intervals == 0 || interval > block_cycles_max)
