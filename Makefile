@@ -150,7 +150,7 @@ $(KEYS)/eco.key: $(BUILD)/routed.def flow/config.mk flow/config_route.mk flow/ec
 
 $(BUILD)/eco.def: $(KEYS)/eco.key
 	PLATFORM_DIR=$(abspath $(PLATFORM7)) IN_DB=$(abspath $(BUILD)/routed.odb) \
-	  OUT_DB=$(abspath $(ORFS_RESULTS)/5_route.odb) SDC=$(abspath $(FUNC_SDC)) THREADS=$(THREADS) \
+	  OUT_DB=$(abspath $(ORFS_RESULTS)/5_route.odb) SDC=$(abspath $(FUNC_SDC)) FECD_SCAN_EN_FREE=1 THREADS=$(THREADS) \
 	  REPORTS_DIR=$(abspath $(REPORTS)) DONT_USE_CELLS="$(DONT_USE)" \
 	  $(call run_layout_script,flow/eco.tcl,$(BUILD)/eco.log)
 	cp $(BUILD)/routed.sdc $(ORFS_RESULTS)/5_route.sdc

@@ -16,9 +16,14 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
-# functional mode: scan_mode low lets the synchronized resets through. scan_en
-# stays free, so that the flow also repairs hold on the shift paths.
+# functional mode: scan_mode low lets the synchronized resets through, and
+# scan_en low holds the clock gates' test enables off. The layout flow sets
+# FECD_SCAN_EN_FREE to leave scan_en free, so that its hold repair also covers
+# the shift paths.
 set_case_analysis 0 [get_ports scan_mode]
+if {![info exists ::env(FECD_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

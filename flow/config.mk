@@ -7,6 +7,8 @@ export DESIGN_NICKNAME = fecd
 export PLATFORM = asap7
 export PLATFORM_DIR = $(PROJECT_DIR)/build/platform7
 export SDC_FILE = $(PROJECT_DIR)/constraints/fecd_func.sdc
+# scan_en stays free in the flow's timing, so that hold repair covers shift
+export FECD_SCAN_EN_FREE = 1
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/fecd/synth.v
 
 # libraries
