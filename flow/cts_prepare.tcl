@@ -134,9 +134,11 @@ proc tree_buffer {block master name input x y} {
 # From the clock pin west along the north edge, clear of the metadata
 # columns, then south to the centroid, with a buffer at the pin and every
 # 90 um or less. The wide wires on M6 and M7 take a few picoseconds over that
-# length, so fewer and larger buffers give the shorter trunk.
-set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
-set root_master [$db findMaster BUFx24_ASAP7_75t_L]
+# length, so fewer and larger buffers give the shorter trunk. Every clock
+# buffer is SLVT: with LVT the latest register sat 23 ps past the insertion
+# budget of 350 ps.
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set root_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set box [[lindex [$core_port getBPins] 0] getBBox]
 set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set pin_y [expr {[$box yMin] - 2 * $::dbu}]
@@ -189,8 +191,8 @@ foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]]
   set middle [expr {[llength $by_y] / 2}]
   lappend groups [lrange $by_y 0 [expr {$middle - 1}]] [lrange $by_y $middle end]
 }
-set tap_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set arm_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set arm_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set ::clock_heads {}
 set tap_nets {}
 foreach arm {0 1} {
@@ -242,6 +244,7 @@ set_dont_touch [concat $::clock_tree_nets $::clock_tree_insts]
 
 # the builder works below the taps and the clock gates, and on the other clocks
 set other_nets [lmap name $clock_nets {expr {$name eq [$core_net getName] ? [continue] : $name}}]
-set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets $gated_nets $other_nets] -max_skew $::env(CTS_MAX_SKEW)]
+set ::env(CTS_ARGS) [list -clk_nets [concat $tap_nets $gated_nets $other_nets] -max_skew $::env(CTS_MAX_SKEW) \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL]
 utl::info FLW 958 [format "trunk of %d buffers over %.0f um, trees on %s" $stages \
   [expr {$length / double($::dbu)}] [join [concat $tap_nets $gated_nets $other_nets] {, }]]
