@@ -8,16 +8,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, and straps on M5, M6 and M7, each layer under 20% of its
 # tracks. A strap blocks the tracks within its half width plus the wide-metal
 # spacing (0.072 um) of its centre: 6 M5 tracks for 0.12 um, 11 to 12 M6 or
-# M7 tracks for 0.544 um. Pairs every 4.32 um on M5 then take 13.3% of the
-# tracks, every 7.56 um on M6 18.8%, and every 8.0 um on M7 19.2%.
-# The M7 pitch puts two straps of each rail under every 16 um bump pad, which
-# all feed the grid there.
+# M7 tracks for 0.544 um, the widest that the rules allow there. Pairs every
+# 4.32 um on M5 take 13.3% of the tracks, and every 7.56 um on M6 18.8%.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 3.236 -pitch 7.56 -offset 1.89
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.456 -pitch 8.0 -offset 2.0
+
+# m7 groups under the bump pads
+# The chip's VSS bumps sit at multiples of 50 um from the die's origin, and its
+# VDD bumps 25 um further in both directions. Most of the drop came from the
+# current spreading out of the few straps under each pad, so the M7 straps are
+# grouped under the bump columns, each group of its column's rail: six VDD
+# straps 3 um apart or seven VSS straps 2.5 um apart under every 16 um pad,
+# instead of two evenly spaced straps of each rail. They take 18.9% of the
+# tracks, and leave channels of about 10 um between the groups.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
+foreach net {VDD VSS} centre {25.0 50.0} count {6 7} step {3.0 2.5} {
+  for {set k 0} {$k < $count} {incr k} {
+    set x [expr {$centre + ($k - ($count - 1) / 2.0) * $step}]
+    set offset [expr {fmod($x - $core_x + 50.0, 50.0)}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 50.0 -offset $offset -nets $net
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -26,8 +42,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # memories
-# Their supply pins run across them on M4. The core's M5 straps pass over the
-# memories and join those pins.
+# Their supply pins run across them on M4. Over each memory, M5 pairs four
+# times as dense as the core's replace the core straps and join every pin
+# stripe at 1.08 um steps; the few core straps over a metadata memory left
+# its own drop 8 to 10 mV above its neighbours'. M5 then takes 19.6% of its
+# tracks. The rails in the halo join those straps too, since the core's
+# straps stop short of them.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram_256x128 fakeregfile_128x64} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.54
+add_pdn_connect -grid memories -layers {M2 M5}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
