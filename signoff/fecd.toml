@@ -60,6 +60,11 @@ scheme = "qualified"
 from = ["u_regs.ctrl_held"]
 reason = "control word held from the request toggle until the acknowledge returns"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[1]", "apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "CTRL and CMD take write data bit 0 alone, and every other register is read-only, so the other bits of the APB write bus are not read"
+
 [power]
 workload = "test=workload"
 
