@@ -176,13 +176,14 @@ gds: $(BUILD)/final.def
 final: $(BUILD)/final.def
 
 # the whole sign-off run on the final layout, then the project's own checks;
-# both run, and either failing fails the target. The run's exit status waits
-# in a file, so that no line that starts the run also calls make.
+# both run, every check runs even after one fails, and either failing fails
+# the target. The run's exit status waits in a file, so that no line that
+# starts the run also calls make.
 SIGNOFF_CORES := 4
 signoff: $(BUILD)/final.def
 	mkdir -p build/signoff
 	signoff run signoff/fecd.toml -j $(SIGNOFF_CORES) --out build/signoff/fecd; echo $$? > build/signoff/fecd.status
-	$(MAKE) --no-print-directory checks
+	$(MAKE) -k --no-print-directory checks
 	exit $$(cat build/signoff/fecd.status)
 
 # equivalence of the placed netlist and the RTL
