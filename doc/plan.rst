@@ -489,7 +489,8 @@ join the register tree after it is built. The budget is 350 ps of insertion from
 (about 150 ps trunk, 80 ps H-tree, 120 ps leaves) and 80 ps of skew. The port registers
 sit at the two ends of the die, the input registers on the west edge farthest from the
 pin, and their leaves are balanced to within 30 ps of the mean arrival, the window that
-sign-off allows for port registers on this kit.
+sign-off allows for port registers on this kit. Every clock buffer is SLVT: with LVT
+buffers the latest register was 22.7 ps past the budget.
 
 Power grid
 ----------
@@ -498,6 +499,16 @@ The grid has M1 and M2 rails, and straps on M5, M6 and M7, each using at most 20
 layer's tracks. M5 straps pass over the macros to reach their M4 supply pins. The supply is
 fed from bump cells on M7, one grid for each rail at a 50 um pitch, with the VDD and VSS
 grids offset by half a pitch. Each bump feeds every M7 strap under its 16 um pad.
+
+The block takes the chip's bump grid with its VSS bumps at multiples of 50 um from the
+die's origin and its VDD bumps 25 um further in both directions. The VSS pads on the south
+and west edges, and those at x = 250 um, cross the die edge and feed the straps under their
+part on the die, so the chip's bump map must put a VSS bump at the block's origin. The M7
+straps are grouped under the bump columns, each group of its column's rail: six VDD straps
+3 um apart or seven VSS straps 2.5 um apart under every pad, with channels of about 10 um
+between the groups. Over each memory the M5 straps come in pairs every 1.08 um, so that
+every one of its M4 supply stripes is joined at short steps. The straps take 19.7% of the
+M5 tracks, 19.2% of M6 and 18.9% of M7.
 
 The static drop is derived for the hard-decision pairs, which draw the most. Their 16 mW
 over four memories of 1,405 um2 and two 10 um pin channels (7,300 um2) is 2.2 W/mm2, or
@@ -510,3 +521,13 @@ the supply, against 3% allowed. One feed point a bump would concentrate the curr
 single straps and roughly triple the M7 term, which is why every strap under a pad is fed.
 The figures are estimates from sheet resistances; sign-off's drop analysis at the
 workload's power decides.
+
+The estimate proved low. The memories draw 72.5 mW of the block's 115 mW at the workload
+(their Liberty power with the specification's figures), far more than the 16 mW above, and
+with two evenly spaced M7 straps of each rail under a pad the first routed layout dropped
+3.48% on VDD and 4.57% on VSS at the metadata memories. A drop model of the floorplan
+(the layout tool's static analysis, the memories at 7.25 mW each, the cells' 42.5 mW spread evenly,
+sources at the feed points) showed that most of the drop came from the current spreading
+out of the few straps under each pad, and 8 to 10 mV more from the few M5 straps over each
+metadata memory. The grouped M7 straps, the denser M5 over the memories and the edge pads
+took the model's worst drop from 31.4 to 16.0 mV on VDD and from 42.0 to 19.2 mV on VSS.
