@@ -178,11 +178,12 @@ final: $(BUILD)/final.def
 # the whole sign-off run on the final layout, then the project's own checks;
 # both run, every check runs even after one fails, and either failing fails
 # the target. The run's exit status waits in a file, so that no line that
-# starts the run also calls make.
+# starts the run also calls make. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CORES := 4
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.def
 	mkdir -p build/signoff
-	signoff run signoff/fecd.toml -j $(SIGNOFF_CORES) --out build/signoff/fecd; echo $$? > build/signoff/fecd.status
+	signoff run signoff/fecd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/fecd; echo $$? > build/signoff/fecd.status
 	$(MAKE) -k --no-print-directory checks
 	exit $$(cat build/signoff/fecd.status)
 

@@ -30,3 +30,8 @@ run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 08,01d2b8c72be5,sign-off whole run SS,func,34.4,0.0,18.5,,0,24455.5,121123
 08,01d2b8c72be5,sign-off whole run FF,func,376.2,0.0,5.7,,0,24455.5,121123
 08,01d2b8c72be5,sign-off whole run SS,shift,3701.6,0.0,18.5,,0,24455.5,121123
+10,263ada4,synthesis,func,,,,,,21405.7,102331
+10,263ada4,placed and setup repaired,func,46.7,0.0,-10.3,,,,
+10,263ada4,clock tree and repair,func,28.1,0.0,9.6,,,,
+10,263ada4,routed and extracted,func,21.6,0.0,5.1,38,0,24596,
+10,263ada4,after the change stage,shift,3673.0,0.0,5.1,38,0,24596,
