@@ -340,8 +340,9 @@ while {[llength $nets]} {
 }
 check [expr {$direct == 0 && $widest <= 64 && $levels >= 3}] "scan_en tree: $levels levels, widest fan-out $widest, $direct pins on the port's own net"
 
-# power straps: tracks within a strap's half width plus the wide-metal spacing
-# of its centre are blocked
+# power straps: the track length that lies within a strap's half width plus
+# the wide-metal spacing of its centre is blocked. Straps over the memories
+# are short, so the share counts length, not whole tracks.
 proc strap_share {block layer_name} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
@@ -350,6 +351,8 @@ proc strap_share {block layer_name} {
   set core [$block getCoreArea]
   set low [expr {$vertical ? [$core xMin] : [$core yMin]}]
   set high [expr {$vertical ? [$core xMax] : [$core yMax]}]
+  set along_low [expr {$vertical ? [$core yMin] : [$core xMin]}]
+  set along_high [expr {$vertical ? [$core yMax] : [$core xMax]}]
   set tracks [lmap track $tracks {expr {$track >= $low && $track <= $high ? $track : [continue]}}]
   set reach [expr {72 + [$layer getWidth] / 2}]
   set spans {}
@@ -365,26 +368,39 @@ proc strap_share {block layer_name} {
           continue
         }
         set middle [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
-        dict set spans $middle [expr {$width / 2 + $reach}]
+        set start [expr {max($along_low, $vertical ? [$box yMin] : [$box xMin])}]
+        set end [expr {min($along_high, $vertical ? [$box yMax] : [$box xMax])}]
+        lappend spans [list $middle [expr {$width / 2 + $reach}] $start $end]
       }
     }
   }
-  set blocked 0
+  set blocked 0.0
   foreach track $tracks {
-    dict for {middle half} $spans {
-      if {abs($track - $middle) < $half} {
-        incr blocked
-        break
+    set intervals {}
+    foreach span $spans {
+      lassign $span middle half start end
+      if {abs($track - $middle) < $half && $end > $start} {
+        lappend intervals [list $start $end]
+      }
+    }
+    set reached ""
+    foreach interval [lsort -integer -index 0 $intervals] {
+      lassign $interval start end
+      if {$reached eq "" || $start > $reached} {
+        set blocked [expr {$blocked + $end - $start}]
+        set reached $end
+      } elseif {$end > $reached} {
+        set blocked [expr {$blocked + $end - $reached}]
+        set reached $end
       }
     }
   }
-  list $blocked [llength $tracks] [dict size $spans]
+  list [expr {100.0 * $blocked / ([llength $tracks] * double($along_high - $along_low))}] [llength $spans]
 }
 foreach layer {M5 M6 M7} {
-  lassign [strap_share $block $layer] blocked total straps
-  set share [expr {$total ? 100.0 * $blocked / $total : 100.0}]
-  check [expr {$straps > 0 && $share <= 20.0}] [format "power straps on %s: %d straps, %d of %d tracks (%.1f%%, at most 20%%)" \
-    $layer $straps $blocked $total $share]
+  lassign [strap_share $block $layer] share straps
+  check [expr {$straps > 0 && $share <= 20.0}] [format "power straps on %s: %d straps, %.1f%% of the track length (at most 20%%)" \
+    $layer $straps $share]
 }
 
 puts "checks failed: $failures"

@@ -1,6 +1,7 @@
 # A placed DEF with known faults, on which the floorplan check must fail:
-# u_set_ram[0] turned to R0 and moved into the decode channel, and rx_data[0]
-# moved from the west edge to the north edge.
+# u_set_ram[0] turned to R0 and moved into the decode channel, rx_data[0]
+# moved from the west edge to the north edge, and six more VSS straps across
+# the core on M6.
 # env: DEF, PLATFORM_DIR, OUT
 
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -31,6 +32,14 @@ foreach bpin [[$block findBTerm {rx_data[0]}] getBPins] {
   }
   set x [expr {[$die xMax] / 2}]
   odb::dbBox_create $bpin $layer [expr {$x - 12}] [expr {[$die yMax] - 100}] [expr {$x + 12}] [$die yMax]
+}
+
+set core [$block getCoreArea]
+set m6 [[ord::get_db_tech] findLayer M6]
+set wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+for {set k 1} {$k <= 6} {incr k} {
+  set y [expr {[$core yMin] + $k * [$core dy] / 7}]
+  odb::dbSBox_create $wire $m6 [$core xMin] [expr {$y - 272}] [$core xMax] [expr {$y + 272}] STRIPE
 }
 
 write_def $::env(OUT)
