@@ -45,7 +45,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=clean",
       "+test=high_noise",
       "+test=retry",
       "+test=dr3_race",
@@ -53,8 +52,9 @@
       "+test=drop_burst",
       "+test=framing",
       "+test=last_record",
+      "+test=retry_flush",
       "+test=apb",
-      "+test=apb_reset +case=apb",
+      "+test=apb_reset +case=clean",
       "+test=core_reset"
     ]
   },

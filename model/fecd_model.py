@@ -12,6 +12,12 @@ DQ = 16
 DH = 17
 DR = 4
 LANE_AGES = {3: (2, 3, 5), 4: (2, 3, 4, 5)}
+# A record transfer keeps the sender busy until its acknowledge is back. The request passes the
+# receiver's two synchronizer flops and its last-seen toggle, and the acknowledge passes the sender's
+# two, which takes two to four pclk periods and up to three clk cycles.
+TRANSFER_PCLK = (2, 4)
+TRANSFER_CLK = 3
+EVENTS_A_CYCLE = 7
 COUNTER_NAMES = (
     "blocks", "fail_blocks", "fail_components", "corrected_bits",
     "retries_issued", "retries_ok", "deferred", "bubbles",
@@ -631,6 +637,18 @@ class Session:
             hd[m][address] = data
 
 
+def add_record(counters, failing, issued, succeeded):
+    counters["blocks"] = (counters["blocks"] + 1) & 0xFFFFFFFF
+    if failing:
+        counters["fail_blocks"] += 1
+    counters["fail_components"] += failing
+    counters["retries_issued"] += issued
+    counters["retries_ok"] += succeeded
+    counters["last_fail_components"] = failing
+    counters["last_retries_issued"] = issued
+    counters["last_retries_ok"] = succeeded
+
+
 class Model:
     def __init__(self, lanes=4, retry_en=1, quiet_margin=90, field=FIELD, dq=DQ, dh=DH):
         self.field = field
@@ -669,6 +687,8 @@ class Model:
         }
         self.uncounted_events = []
         self.uncounted = False
+        self.lost_records = []
+        self.flush_queues = []
 
     def event(self, cycle, name, amount=1):
         # framing errors count even in a flush cycle, decode events do not
@@ -682,21 +702,13 @@ class Model:
     def record(self, cycle, s, failing, issued, succeeded):
         if self.uncounted:
             self.uncounted_events.append((cycle, "blocks", 1))
+            self.lost_records.append((cycle, s, failing, issued, succeeded))
             return
         self.records.append((cycle, s, failing, issued, succeeded))
         if issued > 1023 or succeeded > 1023:
             self.warnings.append("record of set %d exceeds 10 bits (%d issued)" % (s, issued))
-        c = self.counters
-        c["blocks"] = (c["blocks"] + 1) & 0xFFFFFFFF
-        if failing:
-            c["fail_blocks"] += 1
-        c["fail_components"] += failing
-        c["retries_issued"] += issued
-        c["retries_ok"] += succeeded
-        c["last_fail_components"] = failing
-        c["last_retries_issued"] = issued
-        c["last_retries_ok"] = succeeded
-        self.history.append((cycle, dict(c)))
+        add_record(self.counters, failing, issued, succeeded)
+        self.history.append((cycle, dict(self.counters)))
 
     def output(self, session, cycle, rx_cycle, start, data, block, row):
         if session.end is not None and cycle > session.end:
@@ -774,8 +786,24 @@ class Model:
         if retiring is not None:
             self.flush_probe(retiring)
         self.outputs.sort(key=lambda row: row["cycle"])
-        self.history.sort(key=lambda item: item[0])
+        self.replay_history()
         return self
+
+    def replay_history(self):
+        # A framing error is logged two cycles ahead, before the decisions of the cycles between, so
+        # the snapshots are rebuilt in cycle order.
+        changes = [(cycle, (name, amount)) for cycle, name, amount in self.events]
+        changes += [(rec[0], rec[2:]) for rec in self.records]
+        changes.sort(key=lambda change: change[0])
+        counters = dict((name, 0) for name in COUNTER_NAMES)
+        self.history = []
+        for cycle, change in changes:
+            if len(change) == 2:
+                name, amount = change
+                counters[name] = (counters[name] + amount) & 0xFFFFFFFF
+            else:
+                add_record(counters, *change)
+            self.history.append((cycle, dict(counters)))
 
     def end_session(self, session, flush, keep=False):
         session.end = flush
@@ -797,12 +825,74 @@ class Model:
     def flush_probe(self, session):
         # the flush cycle runs, but nothing it decides is kept or counted
         self.uncounted = True
+        self.flush_queues.append((session.end, [len(lane.fifo) for lane in session.lanes]))
         saved = (len(self.outputs), len(self.commits), len(self.races))
         session.step(session.end - session.t0)
         del self.outputs[saved[0]:]
         del self.commits[saved[1]:]
         del self.races[saved[2]:]
         self.uncounted = False
+
+
+def arrivals(model):
+    # cycles in which counted values reach the record accumulator, where dropped retries above seven
+    # a cycle wait for the following cycles
+    cycles = set(rec[0] + 1 for rec in model.records)
+    drops = {}
+    for cycle, name, amount in model.events:
+        if name == "dropped_retries":
+            drops[cycle] = drops.get(cycle, 0) + amount
+        else:
+            cycles.add(cycle + 1)
+    backlog = 0
+    cycle = min(drops) if drops else 0
+    while drops and (cycle <= max(drops) or backlog):
+        total = backlog + drops.get(cycle, 0)
+        if total:
+            cycles.add(cycle + 1)
+        backlog = max(0, total - EVENTS_A_CYCLE)
+        cycle += 1
+    return sorted(cycles)
+
+
+def transfer_bounds(pclk_cycles):
+    shortest = TRANSFER_PCLK[0] * pclk_cycles
+    longest = TRANSFER_PCLK[1] * pclk_cycles + TRANSFER_CLK
+    return shortest, longest
+
+
+def record_sends(arrived, shortest, longest):
+    # Values are sent in the cycle after they arrive, or when the transfer in flight completes, and a
+    # send keeps the sender busy for shortest to longest cycles. Every sequence of transfer times is
+    # followed: a state is (first idle cycle, values waiting). Returns the earliest and latest send of
+    # the values of each arrival cycle, and the last cycle in which a transfer can be in flight.
+    pending = set(arrived)
+    states = {(0, False)}
+    sends = {}
+    settle = 0
+    cycle = arrived[0] if arrived else 0
+    end = arrived[-1] if arrived else 0
+    while cycle <= end or states != {(0, False)}:
+        if states == {(0, False)} and cycle not in pending:
+            cycle = min(a for a in arrived if a > cycle)
+            continue
+        arriving = cycle in pending
+        following = set()
+        for idle, waiting in states:
+            if waiting and idle <= cycle:
+                following.update((cycle + busy, arriving) for busy in range(shortest, longest + 1))
+                break
+        for idle, waiting in states:
+            if not waiting or idle > cycle:
+                following.add((idle if idle > cycle + 1 else 0, waiting or arriving))
+        states = following
+        if arriving:
+            times = [max(idle, cycle + 1) for idle, waiting in states]
+            sends[cycle] = (min(times), max(times))
+        if states != {(0, False)}:
+            settle = cycle + 1
+        cycle += 1
+    return sends, settle
 
 
 def read_in_file(path):

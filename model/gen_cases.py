@@ -5,6 +5,7 @@ import random
 import sys
 
 from fecd_model import Model, COUNTER_NAMES, CNT_ORDER, SIZE, EPOCH, DQ, DH
+from fecd_model import arrivals, record_sends, transfer_bounds
 from staircase import Encoder, Channel, random_info, INFO_MASK
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -727,6 +728,84 @@ def case_last_record(seed):
     return stream, [last_record]
 
 
+# pclk period in clk cycles
+PCLK_CYCLES = 10
+# B(0) columns that fail for good (rows of their wrong bits) and one column that the engine corrects in
+# the first pass (rows: reliability); a grid in B(1) to B(7) whose retries are queued in the first cycles
+# of every epoch
+FLUSH_STUCK = {40: (10, 30, 50, 70), 41: (20, 45, 60, 100)}
+FLUSH_RETRIED = {95: {12: 0, 37: 0, 81: 3}}
+FLUSH_GRID = (126, 127, 0, 1)
+FLUSH_GRID_BLOCKS = range(1, 8)
+FLUSH_BLOCKS = 10
+# re-frame row, two cycles after the record of set 3, while the grid's retries are queued
+FLUSH_REFRAME = 9 * EPOCH + 7
+FLUSH_RESET_AFTER = 300
+FLUSH_SETTLE_MARGIN = 20
+FLUSH_READ_INTO_RESET = 310
+
+
+def case_retry_flush(seed):
+    # A re-frame empties retry queues that hold several of the grid's retries, and a held core reset
+    # ends the case once every count has crossed.
+    stream = Stream(seed)
+    preamble(stream)
+    first_start = len(stream.lines)
+    pattern = {}
+    for column, rows in FLUSH_STUCK.items():
+        for row in rows:
+            pattern[(row, column)] = 3
+    for column, rows in FLUSH_RETRIED.items():
+        for row, rel in rows.items():
+            pattern[(row, column)] = rel
+    stream.block(info=0, pattern=pattern)
+    grid = dict(((row, column), 3) for row in FLUSH_GRID for column in FLUSH_GRID)
+    for b in range(1, FLUSH_BLOCKS):
+        stream.block(info=0, pattern=grid if b in FLUSH_GRID_BLOCKS else None)
+    second_start = first_start + FLUSH_REFRAME
+    truncate(stream, second_start)
+    stream.restart()
+
+    # held core reset
+    reset = second_start + FLUSH_RESET_AFTER
+    while len(stream.lines) < reset:
+        stream.block(info=0)
+    truncate(stream, reset)
+    stream.idle(FLUSH_READ_INTO_RESET + LINES_AFTER_X + 1, rst_n=0)
+
+    def flush(model):
+        starts = [session.t0 for session in model.sessions]
+        if starts != [first_start, second_start]:
+            raise SystemExit("retry_flush: sessions start at %s, %s expected" % (
+                starts, [first_start, second_start]))
+        if model.lost_records:
+            raise SystemExit("retry_flush: records %s fall in the re-frame" % (model.lost_records,))
+        c = model.counters
+        if not (c["retries_issued"] and c["retries_ok"] and c["dropped_retries"]):
+            raise SystemExit("retry_flush: no retry issued, succeeded or dropped before the re-frame")
+
+        # Each queue still loses its head in the flush cycle, so only the entries behind the heads are
+        # left over when a queue keeps its count.
+        flush_cycle = second_start + 2
+        queues = [counts for cycle, counts in model.flush_queues if cycle == flush_cycle]
+        if len(queues) != 1 or sum(max(0, count - 1) for count in queues[0]) < 4:
+            raise SystemExit("retry_flush: retry queues at the flush hold %s" % queues)
+
+        # every transfer lands before the held reset
+        shortest, longest = transfer_bounds(PCLK_CYCLES)
+        _, settle = record_sends(arrivals(model), shortest, longest)
+        if settle + FLUSH_SETTLE_MARGIN > reset:
+            raise SystemExit("retry_flush: a transfer can be in flight at %d, the core reset starts at %d" % (
+                settle, reset))
+        x = len(stream.lines) - 1 - LINES_AFTER_X
+        if x - reset < 300 or any(line[0] for line in stream.lines[reset:]):
+            raise SystemExit("retry_flush: rst_n not held low from %d to the end, X %d" % (reset, x))
+        return ("re-frame at %d, flush at %d with retry queues %s; last record set %d at %d; settled by %d, "
+                "rst_n low from %d, X %d" % (second_start, flush_cycle, queues[0], model.records[-1][1],
+                                              model.records[-1][0], settle, reset, x))
+    return stream, [flush]
+
+
 CASE_TABLE = {
     "workload": (case_workload, 1),
     "clean": (case_clean, 2),
@@ -739,6 +818,7 @@ CASE_TABLE = {
     "apb": (case_apb, 9),
     "drop_burst": (case_drop_burst, 10),
     "last_record": (case_last_record, 11),
+    "retry_flush": (case_retry_flush, 12),
 }
 
 

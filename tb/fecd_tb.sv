@@ -781,6 +781,14 @@ module fecd_tb;
           if (cnt_mem[i] == 0)
             case_fault($sformatf("%s is 0 in the last record case", count_name(i - 2)));
       end
+      "retry_flush": begin
+        if (!held_reset)
+          case_fault("the retry flush case does not end in a held core reset");
+        if (cnt_mem[CNT_FRAME_ERRORS] == 0)
+          case_fault("no re-framing in the retry flush case");
+        if (cnt_mem[CNT_RETRIES_ISSUED] == 0 || cnt_mem[CNT_DROPPED] == 0)
+          case_fault("no retry issued or dropped in the retry flush case");
+      end
       default: ;
     endcase
   endtask
@@ -796,7 +804,7 @@ module fecd_tb;
 
     case (test_name)
       "workload", "clean", "high_noise", "retry", "dr3_race", "dr8_deltas", "drop_burst", "framing",
-      "last_record", "apb", "apb_reset", "core_reset": ;
+      "last_record", "retry_flush", "apb", "apb_reset", "core_reset": ;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
