@@ -146,11 +146,11 @@ module fecd_hd_upd (
   logic [3:0][DEPTH-1:0]      valid_next;
   logic [3:0][1:0]            enqueue_count;
   logic [3:0][4:0]            free_next;
+  logic [3:0][3:0][4:0]       free_choice;
 
   always_comb begin : allocate
     logic [DEPTH-1:0]  open;
     logic              seen;
-    logic [3:0][4:0]   free_choice;
     for (int m = 0; m < 4; m++) begin
       remove[m] = '0;
       if (pick_here[m]) begin
@@ -185,9 +185,9 @@ module fecd_hd_upd (
 
       // flips arrive late in the cycle, and only the final select waits for them
       for (int n = 0; n < 4; n++) begin
-        free_choice[n] = count_ones(~keep[m]) - 5'(n);
+        free_choice[m][n] = count_ones(~keep[m]) - 5'(n);
       end
-      free_next[m] = free_choice[enqueue_count[m]];
+      free_next[m] = free_choice[m][enqueue_count[m]];
     end
   end
 
