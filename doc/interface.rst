@@ -245,11 +245,14 @@ bits are not zero, and a write to a read-only register.
      - retries taken for the last retired set
 
 Counters are 32 bits wide and wrap. Each retiring set sends a record, with the event counts
-gathered since the last one, from the core to the register side by a toggle handshake.
-Values that arrive while a transfer is in flight are added into the next transfer, so a
-record reaches the counters within about 30 ``pclk`` cycles and none is lost while both
-sides are out of reset. When a record has merged several sets, the ``LAST_`` registers hold
-the latest set's values.
+gathered since the last one, from the core to the register side by a toggle handshake. A
+transfer takes at most four ``pclk`` and three ``clk`` periods. Values that arrive while a
+transfer is in flight are added into the next transfer, so a value reaches the counters
+within two transfers, about 90 ``clk`` cycles at the nominal clocks, and none is lost while
+both sides are out of reset. The sums held for a transfer are 10 bits wide, enough for every
+event of one transfer at the nominal ``pclk``, which therefore must not run slower. A
+transfer is shorter than the 128 cycles between two records, so each set's record crosses
+alone and the ``LAST_`` registers hold the last retired set's values.
 
 Requests that meet
 ------------------
