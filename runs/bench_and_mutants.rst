@@ -55,10 +55,23 @@ writes (8). Those left:
 - 17, the accumulate bank's clock-gate test enable stuck at 1. The extra
   clocks fall only while unframed, where row 0 and row 1 of the first block
   rewrite every field before the hold bank samples, so no output can see it.
-- 93 (control), the last-record registers loaded in every cycle. It shows only
-  when a record slot is suppressed by a flush while the previous transfer has
-  not left the core side; no run has that timing. Listed as a weakness.
-- 99 (control), the retry-queue count not cleared by a flush. Not analysed.
+- 93 (control), the last-record registers loaded in every cycle. It is
+  equivalent at the specified clocks. The scheduler's record outputs change
+  only when a set's record is taken, every 128 cycles, and a transfer takes at
+  most four pclk and three clk periods (43 cycles), so the copy that is sent
+  holds the same values whether it loads once or in every cycle. It differs
+  only when a record still waits behind a transfer after the next set's record
+  has been taken, which needs a pclk period of more than about 64 clk periods.
+  A case built that way with a 72 ns pclk caught it (``LAST_FAIL_COMPONENTS
+  is 4, expected 6``), but the register side is not specified for that clock
+  (its 10-bit sums hold one transfer's events at 100 MHz), so the case was not
+  kept.
+- 99 (control), the retry-queue count not cleared by a flush, is now caught.
+  The case ``retry_flush`` re-frames while two retry queues hold four entries
+  each; with the mutant, ``DROPPED_RETRIES is 12, expected 6``. To stay within
+  the twelve runs that the sign-off command allows, the APB reset run now takes
+  the clean case, and the plain clean run was dropped; the apb case still runs
+  under the register sequence.
 
 The mutant check takes about 17 minutes, most of it in its equivalence proof,
 which does not finish on this design.
