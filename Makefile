@@ -23,7 +23,7 @@ include tools/flow.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all platform synth floorplan place cts route eco gds final signoff equiv early check-floorplan check-floorplan-faults check-place-faults feed-points picture test FORCE
+.PHONY: all platform synth floorplan place cts route eco gds final signoff equiv equiv-final early check-floorplan check-floorplan-faults check-place-faults feed-points picture test FORCE
 all: final
 
 # A stage is redone when the content of its inputs changes: each key holds a
@@ -184,7 +184,7 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.def
 	mkdir -p build/signoff
 	signoff run signoff/fecd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/fecd; echo $$? > build/signoff/fecd.status
-	$(MAKE) -k --no-print-directory checks
+	$(MAKE) -k --no-print-directory checks equiv-final
 	exit $$(cat build/signoff/fecd.status)
 
 # equivalence of the placed netlist and the RTL
@@ -196,6 +196,11 @@ $(BUILD)/equivalence/passed: $(KEYS)/equivalence.key
 	cp $< $@
 
 equiv: $(BUILD)/equivalence/passed
+
+# the same proof on the final netlist, beside sign-off's comparison with the RTL
+equiv-final: PLACED_V := $(BUILD)/final.v
+equiv-final: $(BUILD)/final.def
+	$(call run_equivalence,$(BUILD)/equivalence_final)
 
 # constraints and taps before routing
 early: $(BUILD)/placed.def
