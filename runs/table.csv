@@ -35,3 +35,6 @@ run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 10,263ada4,clock tree and repair,func,28.1,0.0,9.6,,,,
 10,263ada4,routed and extracted,func,21.6,0.0,5.1,38,0,24596,
 10,263ada4,after the change stage,shift,3673.0,0.0,5.1,38,0,24596,
+11,c583b73,sign-off whole run SS,func,33.6,0.0,17.6,,0,24596,121073
+11,c583b73,sign-off whole run FF,func,397.4,0.0,1.3,,0,24596,121073
+11,c583b73,sign-off whole run SS,shift,3690.6,0.0,17.6,,0,24596,121073
