@@ -106,7 +106,8 @@ last column says what has run since.
      - Each bump feeds every M7 strap under its pad, the straps over the pairs use the full
        20% of tracks, and the drop is derived in the plan before the grid is drawn.
      - sign-off ``ir`` with the bump feed points as sources: VDD 3.48% and VSS 4.57%
-       (run 09, 6.81% in run 08), both over the limit; open
+       in run 09, both over the limit; with the M7 straps grouped under the pads, denser
+       M5 over the memories and the edge pads fed, VDD 1.82% and VSS 2.67% (run 11)
    * - DR12
      - About 10,000 hold and scan buffers are needed, against 5,000 budgeted; the typical-only
        SRAM view hides about 90 ps at SS.
@@ -121,7 +122,7 @@ last column says what has run since.
      - M
      - Port registers are budgeted within 30 ps of the mean arrival.
      - run 07: no register on a port path more than 15.9 ps from the mean arrival at
-       either corner; sign-off ``clocks`` had not reported in run 08
+       either corner; sign-off ``clocks`` passes in run 11 (port skew 16.2 ps)
    * - DR14
      - LANES = 6 needs a seventh live set and 1,024 cycles of latency; LANES = 5 needs an
        undefined age-1 path.

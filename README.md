@@ -69,7 +69,8 @@ the block's origin and its VDD bumps 25 um further in both directions, since the
 the south, west and east edges feed the straps under their part on the die
 ([doc/plan.rst](doc/plan.rst), Power grid).
 
-Known weaknesses: the bench sees only the total of dropped retries, not that more than
+Known weaknesses: the hold slack at FF is +1.3 ps in sign-off, thinner than the flow's own
+extraction showed (+5.1 ps); the bench sees only the total of dropped retries, not that more than
 seven fall in one cycle (the model proves the burst); mutant 93 (the last-record registers
 loaded in every cycle) survives and is equivalent at the specified clocks
 ([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst)); the SRAM timing and power views
