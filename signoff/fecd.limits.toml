@@ -61,3 +61,8 @@ max = 128
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 910
+
+[[goal]]
+figure = "die_area_um2"
+min = 44700
+max = 45300
