@@ -245,8 +245,9 @@ picture: $(BUILD)/placed.def
 	  $(call run_open_script,flow/save_image.tcl,$(BUILD)/picture.log)
 
 # testbench and design checks
+TEST_JOBS ?= 4
 test:
-	signoff run signoff/fecd.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/test
+	signoff run signoff/fecd.toml --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) --out $(BUILD)/test
 
 FORCE:
 
