@@ -419,12 +419,17 @@ results are deferred for lack of room and bubbles appear, as the review expects.
 Lanes
 ~~~~~
 
-The first synthesis (run 01) gave about 85,000 to 93,000 cells, of which 17,587 are
-registers. The lane count moves the size little in this design: a lane with its decoder is
-about 1,800 cells, and one retry queue and one arbiter input go with it. The set update
-units (about 34,000 cells) and the entry (about 27,000) set the size. LANES = 3 would save
-about 3,000 cells, 3% of the block, and leaves it far from the estimate of 50,000 that the
-plan started from. It costs decoding margin, which the model shows on four streams at the
+The planned size is that of the frozen RTL's synthesis (run 10): 102,331 cells, of which
+19,465 are registers, and about 121,000 cells with a function after routing, once the
+clock tree, scan and hold buffers are in. The estimate of 50,000 placed cells that the plan
+started from does not fit this architecture. The six set update units take 36,901 cells,
+because each holds a 16-entry delta queue that takes up to three deltas a cycle and merges
+those of one component, a 128-bit clean map and a seven-stage read-modify-write pipeline.
+The entry takes 25,413 cells for its 128 column units and row syndrome trees. With the
+hard-decision update unit (16,694) these three set the size, and none of them depends on
+the lane count. A lane with its decoder is about 1,800 cells, and one retry queue and one
+arbiter input go with it. LANES = 3 would save
+about 3,000 cells, 3% of the block. It costs decoding margin, which the model shows on four streams at the
 design point (``python3 model/lanes_study.py``, seeds 2, 5, 9 and 13 of the workload shape): with LANES = 3, 4 bits stay wrong
 in blocks 8 to 19, in steady state; with LANES = 4 none do. Both leave 1 to 3 bits wrong in
 B(1), next to the first block after framing, whose bits only one formed component protects.
@@ -443,9 +448,13 @@ cells over the synthesized netlist.
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle sized at 50% utilization from the first synthesis: 12,721
-um2 of cells and 7,303 um2 of memories give a core of 253.152 x 157.680 um and a die of
-257.472 x 162.000 um. Data flows from west to east:
+The RTL is frozen at commit 43f5a2f, and the outline is sized from its synthesis (run 10).
+The netlist takes 21,405.7 um2, of which the memories take 7,154.9 um2 at their Liberty
+area (4 x 1,375.941 + 6 x 275.188), so the cells take 14,250.8 um2. With the memories at
+their LEF area (7,303.3 um2), 50% utilization gives a core of 43,108 um2. At 1.6:1, with
+the width snapped to 8 sites (0.432 um) and the height to 8 rows (2.16 um), the core is
+262.656 x 164.160 um, and with 2.16 um margins the die is 266.976 x 168.480 um
+(44,980 um2). Data flows from west to east:
 
 .. list-table::
    :header-rows: 1
@@ -455,13 +464,13 @@ um2 of cells and 7,303 um2 of memories give a core of 253.152 x 157.680 um and a
      - width (um)
      - contents
    * - entry
-     - 64.2
+     - 63.6
      - input registers, row trees, 128 column units in pin order from north to south
    * - metadata column A
      - 8.4
      - memories 0 to 2, pins facing east
    * - decode channel
-     - 85.2
+     - 95.2
      - lanes, set update units, commit arbiter, scheduler, registers
    * - metadata column B
      - 8.4
@@ -473,11 +482,12 @@ um2 of cells and 7,303 um2 of memories give a core of 253.152 x 157.680 um and a
 
 The width west of the hard-decision band, less the metadata columns, is shared between
 the entry band and the decode channel in proportion to their units' cell area in the
-first synthesis (4,532 um2 against 6,014 um2). The metadata columns are 109 um tall and
-centred. Macros are placed by queries on their instance names, on the placement grid.
-The rx_ pins take the west edge in column order, each data bit beside its reliability, the
-tx_ pins the east edge above the hard-decision memories, APB and scan pins the north edge,
-and clk and rst_n the north-east corner.
+frozen RTL's synthesis (4,450 um2 against 6,672 um2: lanes 815, set update units 4,848,
+scheduler 589, registers 420). The metadata columns are 109 um tall and centred. Macros
+are placed by queries on their instance names, on the placement grid. The rx_ pins take
+the west edge in column order, each data bit beside its reliability, the tx_ pins the east
+edge above the hard-decision memories, APB and scan pins the north edge, and clk and rst_n
+the north-east corner.
 
 Clock tree
 ----------

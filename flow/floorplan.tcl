@@ -38,13 +38,14 @@ set set_width [expr {[$set_master getWidth] / double($dbu)}]
 set set_height [expr {[$set_master getHeight] / double($dbu)}]
 
 # outline
-# The core takes the first synthesis's cells and macros at 50% and is 1.6
-# times as wide as it is tall. It is then fixed, so that later netlists do not
-# move the floorplan. Cell area is that of the first synthesis (run 01 in
-# runs/), without the memories. Width snaps to 8 sites (0.432 um, also 9 M5
-# tracks) and height to 8 rows (2.16 um, also 45 M4 tracks), so that macros
-# placed on that grid have their M4 pins on tracks.
-set first_cell_area 12720.8
+# The core takes the frozen RTL's cells and the macros at 50% and is 1.6
+# times as wide as it is tall. It is fixed, so that later netlists do not
+# move the floorplan. Cell area is that of the frozen RTL's synthesis (run 10
+# in runs/) without the memories, whose LEF outlines are added instead.
+# Width snaps to 8 sites (0.432 um, also 9 M5 tracks) and height to 8 rows
+# (2.16 um, also 45 M4 tracks), so that macros placed on that grid have their
+# M4 pins on tracks.
+set frozen_cell_area 14250.8
 set utilization 0.50
 set aspect 1.6
 set site_grid 0.432
@@ -52,7 +53,7 @@ set row_grid 2.16
 set margin 2.16
 
 set macro_area [expr {4 * $hd_width * $hd_height + 6 * $set_width * $set_height}]
-set core_area [expr {($first_cell_area + $macro_area) / $utilization}]
+set core_area [expr {($frozen_cell_area + $macro_area) / $utilization}]
 set core_width [snap [expr {sqrt($core_area * $aspect)}] $site_grid]
 set core_height [snap [expr {$core_width / $aspect}] $row_grid]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -79,19 +80,19 @@ proc place_fixed {inst x y orientation} {
 # The hard-decision band is as wide as its memories and pin channels, flush with
 # the east edge. The width west of it, less the two metadata columns, is shared
 # between the entry band and the decode channel in proportion to the cells of
-# their units in the first synthesis: entry for the entry band; lanes, set
-# update units, scheduler and registers for the decode channel (run 01: 4532.4
-# um2 of entry; 755.6 of lanes, 4312.7 of set update, 537.4 of scheduler and
-# 408.0 of registers).
-set first_entry_area 4532.4
-set first_channel_area [expr {755.6 + 4312.7 + 537.4 + 408.0}]
+# their units in the frozen RTL's synthesis: entry for the entry band; lanes,
+# set update units, scheduler and registers for the decode channel (run 10:
+# 4450.0 um2 of entry; 814.9 of lanes, 4848.0 of set update, 589.3 of
+# scheduler and 420.1 of registers).
+set entry_area 4450.0
+set channel_area [expr {814.9 + 4848.0 + 589.3 + 420.1}]
 set pin_channel 10.0
 set hd_step [expr {ceil($hd_width / 0.054 - 1e-9) * 0.054}]
 set channel_step [expr {ceil($pin_channel / 0.054 - 1e-9) * 0.054}]
 set hd_band [expr {4 * $hd_step + 2 * $channel_step}]
 set set_step [expr {ceil($set_width / 0.054 - 1e-9) * 0.054}]
 set west_width [expr {$core_width - $hd_band - 2 * $set_step}]
-set entry_width [snap [expr {$west_width * $first_entry_area / ($first_entry_area + $first_channel_area)}] 0.054]
+set entry_width [snap [expr {$west_width * $entry_area / ($entry_area + $channel_area)}] 0.054]
 set channel_width [expr {$west_width - $entry_width}]
 set column_a_x [expr {$core_x0 + $entry_width}]
 set column_b_x [expr {$column_a_x + $set_step + $channel_width}]
