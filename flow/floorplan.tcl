@@ -100,9 +100,22 @@ set column_b_x [expr {$column_a_x + $set_step + $channel_width}]
 # Column B steps west, a site at a time, until an M5 track crosses its west
 # pins 18 nm from the memories' edge. Where the track crossed them 6 nm from
 # the edge, as the bands alone put it, the router left about 1,000 spacing
-# faults and shorts at these pins (run 06 in runs/).
+# faults and shorts at these pins (run 06 in runs/). Column A, mirrored, steps
+# east until a track crosses its east pins 18 to 30 nm from the edge: a site
+# moves the phase by 6 nm, so 18 nm exactly may not be reachable, and 26 nm
+# routed clean in run 10 while 2 nm left 803 faults at these pins (run 12).
 set m5_offset 0.012
 set m5_pitch 0.048
+for {set step 0} {$step < 8} {incr step} {
+  set edge [expr {$column_a_x + $set_width - $m5_offset}]
+  set track [expr {$edge - floor($edge / $m5_pitch) * $m5_pitch}]
+  if {$track > 0.017 && $track < 0.031} {
+    break
+  }
+  set column_a_x [expr {$column_a_x + 0.054}]
+}
+set entry_width [expr {$column_a_x - $core_x0}]
+
 for {set step 0} {$step < 8} {incr step} {
   set track [expr {$m5_offset - $column_b_x}]
   set track [expr {$track - floor($track / $m5_pitch) * $m5_pitch}]
