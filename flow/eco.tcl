@@ -22,9 +22,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M6-M7
 define_process_corner -ext_model_index 0 X
 
-# The stages before keep 10 ps of hold in hand; here only the ends under 3 ps
-# are padded, since each end padded here is a reroute.
-set hold_margin 3.0
+# The stages before keep 10 ps of hold in hand on estimated wires, and long
+# nets lose most of it once extracted. Sign-off's extraction reads up to 5.5 ps
+# less hold than this one (run 11, ends under 20 ps), so every end under 11 ps
+# here is padded, to keep 5 ps at sign-off. Each end padded is a reroute.
+set hold_margin 11.0
 set fillers [lsort [concat \
   [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $name _ASAP7_75t_L}] \
   [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $name _ASAP7_75t_SL}]]]
@@ -69,7 +71,7 @@ set spef [file rootname $::env(OUT_DB)].spef
 extract $platform $spef
 timing_summary "routed"
 
-set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0}]
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin}]
 if {!$misses} {
   utl::info FLW 961 "nothing to change"
   write_db $::env(OUT_DB)
@@ -77,9 +79,10 @@ if {!$misses} {
 }
 
 # repair on the extracted wires
-# Setup goes to the repair. Hold takes a buffer in front of each end that
-# misses, round by round, since the repair pads far more ends than miss once
-# the wires are extracted; the repair serves only where over 200 ends miss.
+# Setup goes to the repair. Hold takes a buffer in front of each end under the
+# margin, round by round, since the repair pads far more ends than miss once
+# the wires are extracted. An end whose setup slack is under 40 ps is left to
+# the repair, as is everything when over 1,000 ends miss.
 set block [ord::get_db_block]
 set before [net_pins $block]
 remove_fillers
@@ -89,18 +92,27 @@ if {[worst_slack -max] < 0} {
 }
 set added 0
 for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 201 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1001 -endpoint_path_count 1]
   if {![llength $ends]} {
     break
   }
-  if {[llength $ends] > 200} {
-    repair_timing -hold -hold_margin $hold_margin
-    break
+  set pins {}
+  if {[llength $ends] <= 1000} {
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      if {[get_property $pin slack_max] >= 40.0} {
+        lappend pins $pin
+      }
+    }
   }
-  foreach end $ends {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_property $end endpoint] \
+  foreach pin $pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
       -buffer_name eco_hold_$added -net_name eco_hold_net_$added
     incr added
+  }
+  if {![llength $pins]} {
+    repair_timing -hold -hold_margin $hold_margin
+    break
   }
 }
 utl::info FLW 963 "$added hold buffers in front of ends that missed"
