@@ -254,6 +254,9 @@ FORCE:
 # the project's own checks beside the sign-off command
 -include tools/checks.mk
 
+# hand-off views and the check of the timing models
+include flow/views.mk
+
 # lane counts: 3 and 4 elaborate, every other value fails (DR14)
 check-lanes:
 	scripts/check_lanes.sh rtl

@@ -26,7 +26,11 @@ if {![info exists ::env(FECD_SCAN_EN_FREE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written with FECD_NO_DRIVING_CELL set, so that no
+# model counts the driver's delay into its arcs.
+if {![info exists ::env(FECD_NO_DRIVING_CELL)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port delays count from the mean clock arrival at the registers
