@@ -438,12 +438,15 @@ LANES stays 4.
 Buffer budget
 ~~~~~~~~~~~~~
 
-The memories have 1,416 input pins, of which the 384 write-mask pins of the metadata
-memories are tied. The other 1,032 need about 50 ps of hold at every corner, about five
-delay buffers each, so about 5,000 buffers. Scan chains join neighbouring flops with almost
-no logic between them; on this library about one hold buffer is needed for every four scan
-flops, so about 4,400 for 17,587 flops. With the clock tree the budget is about 10,000
-cells over the synthesized netlist.
+Hold buffers are placed where the launching and capturing flops hang on different
+branches of the clock tree, since hops within one leaf need almost none. The
+memories' 1,032 live input pins need about 50 ps of hold at every corner, which
+their input wiring mostly supplies. The budget is about 12,000 hold buffers over
+the synthesized netlist, split as measured on run 11's layout: 6,500 for scan hops
+(the 128 column units of the entry take most), 2,400 for the straight copies of
+the hold banks, 1,500 for the input ports (their minimum input delay of 0 from the
+mean clock arrival leaves each path 20 to 48 ps to make up) and 500 for the
+memory inputs. Runs 10 and 12 took 12,407 and 11,643.
 
 Floorplan
 ---------
