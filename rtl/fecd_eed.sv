@@ -54,11 +54,11 @@ module fecd_eed #(
     modified = hit;
   endfunction
 
-  // retry queues, one per lane
-  logic              entry_stale [LANES][DR];
-  logic [2:0]        entry_age [LANES][DR];
-  logic [6:0]        entry_comp [LANES][DR];
-  logic [32:0]       entry_word [LANES][DR];
+  // retry queues, one per lane, entry e of lane i at DR*i + e
+  logic [LANES*DR-1:0]    entry_stale;
+  logic [LANES*DR*3-1:0]  entry_age;
+  logic [LANES*DR*7-1:0]  entry_comp;
+  logic [LANES*DR*33-1:0] entry_word;
   logic [1:0]        head [LANES];
   logic [1:0]        tail [LANES];
   logic [2:0]        count [LANES];
@@ -84,10 +84,10 @@ module fecd_eed #(
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       head_valid[i] = (count[i] != 3'd0);
-      head_stale[i] = entry_stale[i][head[i]];
-      head_age[i] = entry_age[i][head[i]];
-      head_comp[i] = entry_comp[i][head[i]];
-      head_word[i] = entry_word[i][head[i]];
+      head_stale[i] = entry_stale[DR*i + int'(head[i])];
+      head_age[i] = entry_age[3*(DR*i + int'(head[i])) +: 3];
+      head_comp[i] = entry_comp[7*(DR*i + int'(head[i])) +: 7];
+      head_word[i] = entry_word[33*(DR*i + int'(head[i])) +: 33];
       head_hit[i] = modified(bnd_mod, bnd_age, bnd_comp, head_age[i], head_comp[i]);
       discard[i] = head_valid[i] & (~live_age[head_age[i]] | head_stale[i]);
       drop_head[i] = head_valid[i] & ~live_age[head_age[i]];
@@ -136,13 +136,14 @@ module fecd_eed #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
       for (int e = 0; e < DR; e++) begin
-        entry_stale[i][e] <= entry_stale[i][e] | modified(bnd_mod, bnd_age, bnd_comp, entry_age[i][e], entry_comp[i][e]);
-        entry_age[i][e] <= older(entry_age[i][e], tick);
+        entry_stale[DR*i + e] <= entry_stale[DR*i + e]
+                                 | modified(bnd_mod, bnd_age, bnd_comp, entry_age[3*(DR*i + e) +: 3], entry_comp[7*(DR*i + e) +: 7]);
+        entry_age[3*(DR*i + e) +: 3] <= older(entry_age[3*(DR*i + e) +: 3], tick);
         if (accept[i] && tail[i] == 2'(e)) begin
-          entry_stale[i][e] <= push_hit[i];
-          entry_age[i][e] <= older(push_age[3*i +: 3], tick);
-          entry_comp[i][e] <= push_comp;
-          entry_word[i][e] <= push_word[33*i +: 33];
+          entry_stale[DR*i + e] <= push_hit[i];
+          entry_age[3*(DR*i + e) +: 3] <= older(push_age[3*i +: 3], tick);
+          entry_comp[7*(DR*i + e) +: 7] <= push_comp;
+          entry_word[33*(DR*i + e) +: 33] <= push_word[33*i +: 33];
         end
       end
     end
@@ -183,48 +184,44 @@ module fecd_eed #(
     .pos2  (pos2)
   );
 
-  logic        stage_valid [1:4];
-  logic        stage_stale [1:4];
-  logic [2:0]  stage_age [1:4];
-  logic [6:0]  stage_comp [1:4];
-  logic [16:0] stage_syn [1:4];
+  // stage k at bit or slice k - 1
+  logic [3:0]  stage_valid;
+  logic [3:0]  stage_stale;
+  logic [11:0] stage_age;
+  logic [27:0] stage_comp;
+  logic [67:0] stage_syn;
   logic [16:0] syn_column;
   logic [16:0] syn_row;
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      for (int k = 1; k <= 4; k++) begin
-        stage_valid[k] <= 1'b0;
-      end
+      stage_valid <= '0;
     end else begin
-      stage_valid[1] <= issue;
-      for (int k = 2; k <= 4; k++) begin
-        stage_valid[k] <= stage_valid[k-1];
-      end
+      stage_valid <= {stage_valid[2:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_stale[1] <= issue_hit;
-    stage_age[1] <= older(issue_age, tick);
-    stage_comp[1] <= issue_comp;
-    stage_syn[1] <= issue_word[16:0];
-    for (int k = 2; k <= 4; k++) begin
-      stage_stale[k] <= stage_stale[k-1] | modified(bnd_mod, bnd_age, bnd_comp, stage_age[k-1], stage_comp[k-1]);
-      stage_age[k] <= older(stage_age[k-1], tick);
-      stage_comp[k] <= stage_comp[k-1];
-      stage_syn[k] <= stage_syn[k-1];
+    stage_stale[0] <= issue_hit;
+    stage_age[2:0] <= older(issue_age, tick);
+    stage_comp[6:0] <= issue_comp;
+    stage_syn[16:0] <= issue_word[16:0];
+    for (int k = 1; k < 4; k++) begin
+      stage_stale[k] <= stage_stale[k-1] | modified(bnd_mod, bnd_age, bnd_comp, stage_age[3*(k-1) +: 3], stage_comp[7*(k-1) +: 7]);
+      stage_age[3*k +: 3] <= older(stage_age[3*(k-1) +: 3], tick);
+      stage_comp[7*k +: 7] <= stage_comp[7*(k-1) +: 7];
+      stage_syn[17*k +: 17] <= stage_syn[17*(k-1) +: 17];
     end
   end
 
   // neighbour deltas: set s + 1 gets syn(c), set s - 1 gets syn(128 + c)
   fecd_pos_syn u_syn_column (
-    .pos ({1'b0, stage_comp[3]}),
+    .pos ({1'b0, stage_comp[20:14]}),
     .syn (syn_column)
   );
 
   fecd_pos_syn u_syn_row (
-    .pos ({1'b1, stage_comp[3]}),
+    .pos ({1'b1, stage_comp[20:14]}),
     .syn (syn_row)
   );
 
@@ -237,12 +234,12 @@ module fecd_eed #(
   logic result_live;
   logic drop_result;
 
-  assign result_live = live_age[stage_age[4]];
-  assign drop_result = stage_valid[4] & ~stage_stale[4] & ~result_live;
-  assign cand = stage_valid[4] & ~stage_stale[4] & result_live & ~dec_fail;
-  assign age = stage_age[4];
-  assign comp = stage_comp[4];
-  assign syn = stage_syn[4];
+  assign result_live = live_age[stage_age[11:9]];
+  assign drop_result = stage_valid[3] & ~stage_stale[3] & ~result_live;
+  assign cand = stage_valid[3] & ~stage_stale[3] & result_live & ~dec_fail;
+  assign age = stage_age[11:9];
+  assign comp = stage_comp[27:21];
+  assign syn = stage_syn[67:51];
 
   always_comb begin
     dropped = 4'(drop_result);

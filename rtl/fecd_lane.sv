@@ -52,17 +52,14 @@ module fecd_lane #(
     word_of = word;
   endfunction
 
-  // memory of the read k cycles ago
-  logic [5:0] memory_now;
-  logic [5:0] memory_at [1:6];
+  // memory of the read k cycles ago, at slice k - 1
+  logic [5:0]  memory_now;
+  logic [35:0] memory_at;
 
   assign memory_now = age_memory(ep_ptr, AGE);
 
   always_ff @(posedge clk) begin
-    memory_at[1] <= memory_now;
-    for (int k = 2; k <= 6; k++) begin
-      memory_at[k] <= memory_at[k-1];
-    end
+    memory_at <= {memory_at[29:0], memory_now};
   end
 
   // modification of this lane's read k cycles ago
@@ -76,24 +73,19 @@ module fecd_lane #(
     modified = hit;
   endfunction
 
-  // read pipeline
-  logic        valid [1:6];
-  logic        zero [3:6];
-  logic        stale [3:6];
+  // read pipeline, stage k at bit k - 1 (k - 3 in zero and stale)
+  logic [5:0]  valid;
+  logic [3:0]  zero;
+  logic [3:0]  stale;
   logic [32:0] word;
 
-  assign word = word_of(upd_word2, memory_at[2]);
+  assign word = word_of(upd_word2, memory_at[11:6]);
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      for (int k = 1; k <= 6; k++) begin
-        valid[k] <= 1'b0;
-      end
+      valid <= '0;
     end else begin
-      valid[1] <= |(upd_read & memory_now);
-      for (int k = 2; k <= 6; k++) begin
-        valid[k] <= valid[k-1];
-      end
+      valid <= {valid[4:0], |(upd_read & memory_now)};
     end
   end
 
@@ -103,15 +95,15 @@ module fecd_lane #(
   logic late_drop;
 
   always_ff @(posedge clk) begin
-    late_drop <= modified({1'b0, bnd_mod[2:0] & ~bnd_enq}, bnd_mem, bnd_dist, memory_at[1], 1);
+    late_drop <= modified({1'b0, bnd_mod[2:0] & ~bnd_enq}, bnd_mem, bnd_dist, memory_at[5:0], 1);
   end
 
   always_ff @(posedge clk) begin
-    zero[3] <= (word[16:0] == 17'd0);
-    stale[3] <= modified(bnd_mod, bnd_mem, bnd_dist, memory_at[2], 2) | (late_drop && AGE == 5);
+    zero[0] <= (word[16:0] == 17'd0);
+    stale[0] <= modified(bnd_mod, bnd_mem, bnd_dist, memory_at[11:6], 2) | (late_drop && AGE == 5);
     for (int k = 4; k <= 6; k++) begin
-      zero[k] <= zero[k-1];
-      stale[k] <= stale[k-1] | modified(bnd_mod, bnd_mem, bnd_dist, memory_at[k-1], k - 1);
+      zero[k-3] <= zero[k-4];
+      stale[k-3] <= stale[k-4] | modified(bnd_mod, bnd_mem, bnd_dist, memory_at[6*(k-2) +: 6], k - 1);
     end
   end
 
@@ -125,10 +117,10 @@ module fecd_lane #(
     .pos1  (res_pos1)
   );
 
-  assign res_valid = valid[6];
-  assign res_stale = stale[6];
-  assign res_zero = zero[6];
-  assign res_word = word_of(upd_word6, memory_at[6]);
+  assign res_valid = valid[5];
+  assign res_stale = stale[3];
+  assign res_zero = zero[3];
+  assign res_word = word_of(upd_word6, memory_at[35:30]);
 
   // every read frame gives the lane all 128 slots once its set is live
   logic       active;

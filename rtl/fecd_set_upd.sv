@@ -53,13 +53,14 @@ module fecd_set_upd #(
   logic [2:0]    queue_hold [DQ];
   logic [4:0]    queue_free;
 
-  // read and write pipeline, stage k holds the slot of k cycles ago
-  logic          stage_lane [1:7];
-  logic          stage_rmw [1:7];
-  logic [6:0]    stage_comp [1:7];
-  logic [16:0]   stage_delta [1:2];
-  logic [32:0]   stage_word [3:7];
-  logic          stage_zero [3:7];
+  // read and write pipeline, stage k holds the slot of k cycles ago at bit or
+  // slice k - 1 (k - 3 in stage_word and stage_zero)
+  logic [6:0]    stage_lane;
+  logic [6:0]    stage_rmw;
+  logic [48:0]   stage_comp;
+  logic [33:0]   stage_delta;
+  logic [164:0]  stage_word;
+  logic [4:0]    stage_zero;
   logic [32:0]   read_data;
 
   // lane slot, bubble and pick
@@ -104,17 +105,11 @@ module fecd_set_upd #(
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      for (int k = 1; k <= 7; k++) begin
-        stage_lane[k] <= 1'b0;
-        stage_rmw[k] <= 1'b0;
-      end
+      stage_lane <= '0;
+      stage_rmw <= '0;
     end else begin
-      stage_lane[1] <= read;
-      stage_rmw[1] <= pick_en;
-      for (int k = 2; k <= 7; k++) begin
-        stage_lane[k] <= stage_lane[k-1];
-        stage_rmw[k] <= stage_rmw[k-1];
-      end
+      stage_lane <= {stage_lane[5:0], read};
+      stage_rmw <= {stage_rmw[5:0], pick_en};
     end
   end
 
@@ -127,33 +122,33 @@ module fecd_set_upd #(
   always_comb begin
     forward_delta = '0;
     for (int k = 0; k < DQ; k++) begin
-      forward[k] = stage_lane[2] & queue_valid[k] & (queue_dist[k] == 7'd126);
+      forward[k] = stage_lane[1] & queue_valid[k] & (queue_dist[k] == 7'd126);
       forward_delta = forward_delta | (queue_delta[k] & {17{forward[k]}});
     end
   end
 
   assign word2 = {read_data[32:17], read_data[16:0] ^ forward_delta};
-  assign word3 = stage_lane[2] ? word2 : {read_data[32:17], read_data[16:0] ^ stage_delta[2]};
-  assign word6 = stage_word[6];
-  assign own_taken = stage_lane[6] & taken;
+  assign word3 = stage_lane[1] ? word2 : {read_data[32:17], read_data[16:0] ^ stage_delta[33:17]};
+  assign word6 = stage_word[131:99];
+  assign own_taken = stage_lane[5] & taken;
 
   always_ff @(posedge clk) begin
-    stage_comp[1] <= ram_raddr;
-    stage_delta[1] <= pick_delta;
-    stage_comp[2] <= stage_comp[1];
-    stage_delta[2] <= stage_delta[1];
+    stage_comp[6:0] <= ram_raddr;
+    stage_delta[16:0] <= pick_delta;
+    stage_comp[13:7] <= stage_comp[6:0];
+    stage_delta[33:17] <= stage_delta[16:0];
     read_data <= ram_rdata[32:0];
-    stage_comp[3] <= stage_comp[2];
-    stage_word[3] <= word3;
-    stage_zero[3] <= (word3[16:0] == 17'd0);
+    stage_comp[20:14] <= stage_comp[13:7];
+    stage_word[32:0] <= word3;
+    stage_zero[0] <= (word3[16:0] == 17'd0);
     for (int k = 4; k <= 6; k++) begin
-      stage_comp[k] <= stage_comp[k-1];
-      stage_word[k] <= stage_word[k-1];
-      stage_zero[k] <= stage_zero[k-1];
+      stage_comp[7*(k-1) +: 7] <= stage_comp[7*(k-2) +: 7];
+      stage_word[33*(k-3) +: 33] <= stage_word[33*(k-4) +: 33];
+      stage_zero[k-3] <= stage_zero[k-4];
     end
-    stage_comp[7] <= stage_comp[6];
-    stage_word[7] <= {stage_word[6][32:17], stage_word[6][16:0] & {17{~own_taken}}};
-    stage_zero[7] <= stage_zero[6] | own_taken;
+    stage_comp[48:42] <= stage_comp[41:35];
+    stage_word[164:132] <= {stage_word[131:116], stage_word[115:99] & {17{~own_taken}}};
+    stage_zero[4] <= stage_zero[3] | own_taken;
   end
 
   // write port: former, lane write-back or read-modify-write
@@ -162,15 +157,15 @@ module fecd_set_upd #(
   logic write_clean;
 
   assign form_write = form & form_en;
-  assign pipe_write = stage_lane[7] | stage_rmw[7];
-  assign write_clean = form_write ? (form_word[16:0] == 17'd0) : stage_zero[7];
+  assign pipe_write = stage_lane[6] | stage_rmw[6];
+  assign write_clean = form_write ? (form_word[16:0] == 17'd0) : stage_zero[4];
 
   assign ram_wen = form_write | pipe_write;
-  assign ram_waddr = form_write ? form_comp : stage_comp[7];
-  assign ram_wdata = {31'd0, form_write ? form_word : stage_word[7]};
+  assign ram_waddr = form_write ? form_comp : stage_comp[48:42];
+  assign ram_wdata = {31'd0, form_write ? form_word : stage_word[164:132]};
 
   assign wr = pipe_write;
-  assign wr_comp = stage_comp[7];
+  assign wr_comp = stage_comp[48:42];
   assign wr_new = write_clean;
 
   // deltas for this memory; the own delta of an erasure result never shares a
@@ -233,7 +228,7 @@ module fecd_set_upd #(
       // a component picked in the last seven cycles stays blocked
       hold[j] = 3'd0;
       for (int s = 6; s >= 1; s--) begin
-        if (stage_rmw[s] && stage_comp[s] == in_comp[j]) begin
+        if (stage_rmw[s-1] && stage_comp[7*(s-1) +: 7] == in_comp[j]) begin
           hold[j] = 3'(7 - s);
         end
       end
@@ -379,7 +374,7 @@ module fecd_set_upd #(
           assert (!(queue_valid[k] && queue_dist[k] == 7'd122));
         end
         for (int s = 1; s <= 6; s++) begin
-          assert (!(stage_rmw[s] && stage_comp[s] == stage_comp[6]));
+          assert (!(stage_rmw[s-1] && stage_comp[7*(s-1) +: 7] == stage_comp[41:35]));
         end
       end
       for (int k = 0; k < DQ; k++) begin
