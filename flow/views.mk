@@ -93,3 +93,6 @@ check-model: $(VIEW_LIBS) $(VIEWS)/fecd.lef $(VIEW_SPEFS) flow/check_model.tcl $
 	  $(call run_open_script,flow/check_model.tcl,$(VIEWS)/check/wrapper_$$corner.log); \
 	  cat $(VIEWS)/check/model_$$corner.txt; \
 	done
+
+# sign-off compares the committed views with these
+signoff: $(VIEWS)/fecd.lef $(VIEW_LIBS)

@@ -1,7 +1,9 @@
 include = ["signoff/fecd.limits.toml", "flow/feed_points.toml"]
 design = "design.json"
 # The timing audits and the RTL read of this block outlast the default time-outs.
-patience = 3
+# Alone on the machine the RTL read took 17 minutes and 25 GB, and at 3 times the
+# time-outs it stopped twice when other checks shared the memory (run 11).
+patience = 6
 
 [files]
 synth = "build/fecd/synth.v"
@@ -70,3 +72,12 @@ workload = "test=workload"
 
 [platform]
 lef = ["build/platform7/lef/asap7_tech_1x_201209.lef", "build/platform7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# the hand-off views committed under views/, against those just built
+[[rebuilt]]
+committed = "views/fecd.lef"
+built = "build/views/fecd.lef"
+
+[[rebuilt]]
+committed = "views/fecd_*.lib"
+built = "build/views/fecd_*.lib"
