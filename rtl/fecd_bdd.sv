@@ -139,7 +139,16 @@ module fecd_bdd (
   logic        fail_3;
   logic [1:0]  nflip_3;
 
-  assign root_entry = ROOTS[32*u_2 +: 17];
+  // a compare per entry rather than a variable part-select, which the RTL reader
+  // builds as a shifter over the whole table
+  always_comb begin
+    root_entry = '0;
+    for (int u = 0; u < 256; u++) begin
+      if (u_2 == 8'(u)) begin
+        root_entry = ROOTS[32*u +: 17];
+      end
+    end
+  end
   assign c_zero = ~s3_zero_2 & (u_2 == 8'h00);
   assign no_root = ~s3_zero_2 & root_entry[16];
   assign quadratic = ~s1_zero_2 & ~c_zero;

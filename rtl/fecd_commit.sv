@@ -65,11 +65,15 @@ module fecd_commit #(
   endfunction
 
   function automatic logic [5:0] age_memory(input logic [5:0] pointer, input logic [2:0] age);
-    logic [5:0] memory;
-    for (int m = 0; m < 6; m++) begin
-      memory[m] = pointer[(m + int'(age)) % 6];
-    end
-    age_memory = memory;
+    // a case rather than a modulo of the age, which the RTL reader builds as a divider
+    case (age)
+      3'd1, 3'd7: age_memory = {pointer[0], pointer[5:1]};
+      3'd2:       age_memory = {pointer[1:0], pointer[5:2]};
+      3'd3:       age_memory = {pointer[2:0], pointer[5:3]};
+      3'd4:       age_memory = {pointer[3:0], pointer[5:4]};
+      3'd5:       age_memory = {pointer[4:0], pointer[5]};
+      default:    age_memory = pointer;
+    endcase
   endfunction
 
   // candidates

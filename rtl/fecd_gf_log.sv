@@ -24,6 +24,15 @@ module fecd_gf_log (
 
   localparam logic [2047:0] LOGS = log_table();
 
-  assign exponent = LOGS[8*element +: 8];
+  // a compare per entry rather than a variable part-select, which the RTL reader
+  // builds as a shifter over the whole table
+  always_comb begin
+    exponent = '0;
+    for (int e = 0; e < 256; e++) begin
+      if (element == 8'(e)) begin
+        exponent = LOGS[8*e +: 8];
+      end
+    end
+  end
 
 endmodule

@@ -26,6 +26,15 @@ module fecd_pos_syn (
 
   localparam logic [4095:0] POWERS = power_table();
 
-  assign syn = {1'b1, POWERS[16*pos +: 16]};
+  // a compare per entry rather than a variable part-select, which the RTL reader
+  // builds as a shifter over the whole table
+  always_comb begin
+    syn = {1'b1, 16'h0000};
+    for (int q = 0; q < 256; q++) begin
+      if (pos == 8'(q)) begin
+        syn[15:0] = POWERS[16*q +: 16];
+      end
+    end
+  end
 
 endmodule
