@@ -421,7 +421,9 @@ Lanes
 
 The planned size is that of the frozen RTL's synthesis (run 10): 102,331 cells, of which
 19,465 are registers, and about 121,000 cells with a function after routing, once the
-clock tree, scan and hold buffers are in. The estimate of 50,000 placed cells that the plan
+clock tree, scan and hold buffers are in. The plain forms of the epoch rotation and the
+table lookups that the RTL took after the freeze for sign-off's RTL reader (commit feb743b)
+bring synthesis to 108,526 cells in 22,037.9 um2 (run 13, against 102,421 before it). The estimate of 50,000 placed cells that the plan
 started from does not fit this architecture. The six set update units take 36,901 cells,
 because each holds a 16-entry delta queue that takes up to three deltas a cycle and merges
 those of one component, a 128-bit clean map and a seven-stage read-modify-write pipeline.
@@ -452,6 +454,8 @@ Floorplan
 ---------
 
 The RTL is frozen at commit 43f5a2f, and the outline is sized from its synthesis (run 10).
+Commits 9b58e23 and feb743b later rewrote register arrays, the epoch rotation and the table
+lookups in plain forms with the same function, and the outline was kept.
 The netlist takes 21,405.7 um2, of which the memories take 7,154.9 um2 at their Liberty
 area (4 x 1,375.941 + 6 x 275.188), so the cells take 14,250.8 um2. With the memories at
 their LEF area (7,303.3 um2), 50% utilization gives a core of 43,108 um2. At 1.6:1, with
