@@ -14,6 +14,8 @@ import os
 import re
 import subprocess
 import sys
+import threading
+import traceback
 from collections import defaultdict
 
 from netlist import Netlist, NetlistError
@@ -337,5 +339,30 @@ def main():
         list_netlist(out_dir, sys.argv[3], sys.argv[4])
 
 
+def run_deep():
+    """Runs main on a thread with a large stack, and returns its exit status.
+
+    The evaluator follows reset cones recursively, and a 256-entry lookup written as
+    compares makes a cone about 260 levels deep, past Python's default limit."""
+    status = [1]
+
+    def target():
+        try:
+            main()
+            status[0] = 0
+        except SystemExit as stop:
+            status[0] = stop.code if isinstance(stop.code, int) else 1
+        except BaseException:
+            traceback.print_exc()
+            status[0] = 1
+
+    sys.setrecursionlimit(100000)
+    threading.stack_size(1024 * 1024 * 1024)
+    worker = threading.Thread(target=target)
+    worker.start()
+    worker.join()
+    return status[0]
+
+
 if __name__ == "__main__":
-    main()
+    sys.exit(run_deep())
