@@ -75,3 +75,15 @@ writes (8). Those left:
 
 The mutant check takes about 17 minutes, most of it in its equivalence proof,
 which does not finish on this design.
+
+After the plain forms for sign-off's RTL reader (commits 9b58e23 and feb743b, run 13),
+the draw moved where the text changed. Coverage is 100% of lines and 99.7% of branches;
+mutants are 27 of 30 and 19 of 20. The old survivors stay (now numbered 12, 18 and
+93), and one is new:
+
+- 11, bit 14 of one entry of the power table inverted in the erasure decoder's first
+  position syndrome (``rtl/fecd_pos_syn.sv``, ``u_eed.u_dec.u_syn0``). It changes the
+  syndrome only when the engine's first erasure lies at that one position, and the
+  bench's retry cases reach only some of the 256 positions. It needs a case that
+  drives the engine with its first erasure at every position; that case was not
+  written in this run, and the mutant stands as a listed miss.

@@ -38,3 +38,13 @@ run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 11,c583b73,sign-off whole run SS,func,33.6,0.0,17.6,,0,24596,121073
 11,c583b73,sign-off whole run FF,func,397.4,0.0,1.3,,0,24596,121073
 11,c583b73,sign-off whole run SS,shift,3690.6,0.0,17.6,,0,24596,121073
+12a,43f5a2f,routed and extracted,func,17.3,0.0,5.1,41,803,,
+12b,43f5a2f,placed and setup repaired,func,52.2,0.0,-8.4,,,,
+12b,43f5a2f,clock tree and repair,func,24.7,0.0,10.0,,,,
+12b,43f5a2f,routed and extracted,func,28.3,0.0,6.9,30,0,24516,
+12c,43f5a2f,after the change stage,func,28.3,0.0,10.8,30,0,24537,
+13,feb743b,synthesis,func,,,,,,22037.9,108526
+13,feb743b,placed and setup repaired,func,54.9,0.0,-9.8,,,,
+13,feb743b,clock tree and repair,func,27.9,0.0,9.8,,,,
+13,feb743b,routed and extracted,func,24.0,0.0,2.5,16,0,,
+13,feb743b,after the change stage,func,24.0,0.0,10.8,16,0,25137,
