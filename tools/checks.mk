@@ -16,9 +16,10 @@ CHECK_NETLIST ?= $(firstword $(wildcard build/fecd/final.v) build/fecd/placed.v)
 
 export CHECK_THREADS
 
-.PHONY: checks xcheck xcheck-netlist regs-test regs-faults scan-sim vt-share strap-tracks upper-layers clock-tree clock-tree-placed
+.PHONY: checks xcheck xcheck-netlist regs-test regs-faults scan-sim vt-share strap-tracks upper-layers clock-tree clock-tree-placed \
+        port-slack port-slack-faults scan-share scan-share-faults
 
-checks: xcheck regs-test scan-sim vt-share strap-tracks upper-layers clock-tree
+checks: xcheck regs-test scan-sim vt-share strap-tracks upper-layers clock-tree port-slack scan-share
 
 # four-state reset check, on the RTL and then on the synthesized netlist
 xcheck:
@@ -75,3 +76,44 @@ clock-tree:
 clock-tree-placed:
 	PLATFORM_DIR=$(CHECK_PLATFORM) scripts/clock_tree.sh build/fecd/placed.def estimate \
 	  $(CHECKS_OUT)/clock_tree_placed
+
+# worst setup and hold of each port group, in both modes at each corner
+port-slack:
+	PLATFORM_DIR=$(CHECK_PLATFORM) scripts/port_slack.sh $(CHECK_ROUTED_DEF) $(CHECK_SPEF_DIR) \
+	  $(CHECKS_OUT)/port_slack
+
+# the same check at SS on functional constraints with faults put in, which it
+# must fail: rx_ inputs arrive at 1000 ps, and tx_data loses its output delay
+port-slack-faults:
+	@set -e; out=$(CHECKS_OUT)/port_slack_faults; mkdir -p $$out/constraints; \
+	cp constraints/fecd_shift.sdc $$out/constraints/; \
+	sed -e 's/-max 450 \$$rx_ports/-max 1000 $$rx_ports/' \
+	  -e 's/^set tx_ports \[get_ports {tx_valid tx_start tx_data\[\*\]}\]/set tx_ports [get_ports {tx_valid tx_start}]/' \
+	  constraints/fecd_func.sdc > $$out/constraints/fecd_func.sdc; \
+	if [ $$(diff constraints/fecd_func.sdc $$out/constraints/fecd_func.sdc | grep -c '^>') -ne 2 ]; then \
+	  echo "port-slack-faults: the faults were not both put in"; exit 1; fi; \
+	if SDC_DIR=$$out/constraints MODES=func CORNERS=SS PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  scripts/port_slack.sh $(CHECK_ROUTED_DEF) $(CHECK_SPEF_DIR) $$out > $$out/check.log 2>&1; then \
+	  echo "port-slack-faults: the check passed faulty constraints"; exit 1; fi; \
+	for group in rx_in tx_out; do \
+	  grep "^port_slack: FAIL func SS $$group: " $$out/check.log || \
+	    { echo "port-slack-faults: $$group did not fail (log $$out/check.log)"; exit 1; }; \
+	done
+
+# flops on the chains and registers behind clock gates, from the netlist
+scan-share:
+	python3 scripts/scan_share.py $(CHECK_NETLIST) $(CHECK_PLATFORM)
+
+# the same on netlist copies with a chain cut at its first scan input and
+# with an extra scan flop on no chain, which it must fail
+scan-share-faults:
+	@set -e; out=$(CHECKS_OUT)/scan_share_faults; mkdir -p $$out; \
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(CHECK_NETLIST) > $$out/broken_chain.v; \
+	sed 's/^endmodule/ SDFHx1_ASAP7_75t_L unstitched_flop (.CLK(clk), .D(scan_en), .SE(scan_en), .SI(scan_en));\nendmodule/' \
+	  $(CHECK_NETLIST) > $$out/unstitched_flop.v; \
+	for name in broken_chain unstitched_flop; do \
+	  if cmp -s $(CHECK_NETLIST) $$out/$$name.v; then echo "scan-share-faults: $$name changes nothing"; exit 1; fi; \
+	  if python3 scripts/scan_share.py $$out/$$name.v $(CHECK_PLATFORM) > $$out/$$name.log 2>&1; then \
+	    echo "scan-share-faults: $$name passed the check"; exit 1; fi; \
+	  echo "scan-share-faults: $$name fails: $$(grep -m 1 FAIL $$out/$$name.log)"; \
+	done
