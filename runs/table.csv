@@ -48,3 +48,6 @@ run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 13,feb743b,clock tree and repair,func,27.9,0.0,9.8,,,,
 13,feb743b,routed and extracted,func,24.0,0.0,2.5,16,0,,
 13,feb743b,after the change stage,func,24.0,0.0,10.8,16,0,25137,
+13,2629db0,sign-off whole run SS,func,38.5,0.0,24.9,16,0,25137,127096
+13,2629db0,sign-off whole run FF,func,402.6,0.0,8.4,16,0,25137,127096
+13,2629db0,sign-off whole run SS,shift,3449.8,0.0,24.9,16,0,25137,127096

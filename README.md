@@ -9,86 +9,105 @@ seven-layer metal stack (no M8, M9, V7 or V8), with ten SRAM macros.
 
 ![layout](runs/layout.png)
 
-The routed layout of run 10, 257.5 x 162.0 um, with the four hard-decision memories along
+The routed layout of run 13, 267.0 x 168.5 um, with the four hard-decision memories along
 the south and east edges and the two metadata columns either side of the decode channel.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst), and the notes for the chip's integrator are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures at SS (0.63 V, 100 C) unless stated. Each names its run in `runs/`. The layout of
-runs 10 and 11 is built from commit 263ada4, whose synthesized netlist the later RTL
-changes (assertions and a renamed variable) leave byte for byte the same; run 11 is the
-whole sign-off run of `make signoff` from a clean checkout of commit c583b73.
+The RTL is frozen at commit 43f5a2f; the one change since, commit 9b58e23, rewrites register
+arrays as vectors with the same function, for the reason its message gives. Figures are at SS
+(0.63 V, 100 C) unless stated, and come from run 13: `make signoff` from a clean checkout of
+commit 2629db0 beside the locked limits ([runs/13_signoff.rst](runs/13_signoff.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power | no limit | 115.5 mW at TT on the workload: memories 72.5 (their Liberty power and the specification's figures), sequential 21.6, combinational 11.8, clock 9.6 | 11 |
-| core clock, setup | 1,000 ps, 30 ps uncertainty, 5% derates | +33.6 ps worst slack at SS in sign-off; slack passes in both modes at SS, TT, FF | 11 |
-| hold | 8 ps uncertainty at SS and FF | +1.3 ps worst slack at FF in sign-off | 11 |
-| block spacing | 128 cycles | 128 (`FIGURE block_cycles`, workload) | 11 |
-| latency | at most 910 cycles | 904 in every bench run | 11 |
-| skew | 80 ps | 22.6 ps at SS, 27.3 ps at FF; port registers within 14.8 ps of the mean | 11 (own check), 10 |
-| insertion delay | 350 ps from the clk pin | 334.3 ps at the latest register at SS, 231.6 ps at FF | 11 (own check) |
-| SLVT share | at most 25% | 4.41% of the cells with a function | 10 |
-| power straps | at most 20% of tracks on M5, M6, M7 | 19.70%, 19.24%, 18.93% of the track length | 10 |
-| static IR drop | 3% per rail | VDD 1.82% (12.7 mV), VSS 2.67% (18.7 mV), at the bump feed points | 11 |
-| layers | no M8, M9, V7, V8 | none in the routed DEF or the GDS | 10 |
-| cells | about 50,000 (estimate); 100,000 planned in the limits | 102,331 after synthesis, 121,073 with a function after routing | 10 |
+| core clock, setup | 1,000 ps, 30 ps uncertainty, 5% derates | +38.5 ps worst slack at SS in the functional mode; TT +298.3, FF +402.6 | 13 |
+| hold at SS | 8 ps uncertainty | +24.9 ps worst slack, both modes | 13 |
+| hold at FF | 8 ps uncertainty | +8.4 ps worst slack, both modes (TT +15.4) | 13 |
+| modes | functional and scan shift | both timed at SS, TT and FF; 36 of 36 slack items pass | 13 |
+| input delay | 450 ps (demapper), from the mean clock arrival | rx_ inputs: +305.6 ps setup at SS, +9.2 ps hold at FF | 13 (own check) |
+| output delay | 400 ps (deframer) | tx_ outputs: +365.3 ps setup at SS, +59.7 ps hold at FF | 13 (own check) |
+| APB | 5 ns budget, 100 MHz clock asynchronous to the core | apb_ inputs +3,449.8 ps setup at SS and +23.6 ps hold at FF, outputs +4,668.8 and +68.9 ps; crossings by two-flop synchronizers, 8 of 8 crossing items pass | 13, port slack by own check |
+| scan shift | 100 MHz in the shift mode | +3,449.8 ps setup at SS, +24.9 ps hold; 16 chains shift through the final netlist | 13 |
+| full scan | every flop on a chain | 19,465 of 19,465 flops on 16 chains | 13 (own check) |
+| clock gating | clock gates | 8,960 of 19,465 registers behind the entry's two clock gates (46.0%) | 13 (own check) |
+| skew | 80 ps | 29.2 ps at SS, 27.5 ps at TT and FF | 13 (own check) |
+| insertion delay | 350 ps from the corner pin | 330.7 ps at the latest register at SS, 228.1 ps at FF | 13 (own check) |
+| port registers | within 30 ps of the mean arrival (sign-off's window on ASAP7) | at most 14.8 ps from the mean | 13 |
+| SLVT share | at most 25% of instances | 18.73% of the cells with a function | 13 (own check) |
+| power straps | at most 20% of tracks on M5, M6, M7 | 19.21%, 18.84%, 18.52% of the track length | 13 (own check) |
+| static IR drop | 3% per rail | VDD 2.54% (17.8 mV), VSS 2.88% (20.2 mV), at the bump feed points | 13 |
+| layers | no M8, M9, V7, V8 | none in the routed DEF or the GDS | 13 (own check) |
+| outline | 1.6:1 at 50% starting utilization; die 44,700 to 45,300 um2 | 266.976 x 168.480 um, 44,980 um2; 54% at the start, 58.3% after routing | 13 |
+| block spacing | 128 cycles | 128 (`FIGURE block_cycles`, workload) | 13 |
+| latency | at most 910 cycles | 904 in every bench run | 13 |
+| power | no limit | 115.9 mW at TT on the workload: memories 72.5 (their Liberty power and the specification's figures), sequential 21.6, combinational 12.2, clock 9.6 | 13 |
+| cells | about 50,000 (estimate); 100,000 planned | 108,526 after synthesis, 127,096 with a function after routing | 13 |
 
 ## Status
 
-The block is not signed off. `make signoff` ran end to end from a clean checkout (run 11):
-26 checks pass, among them timing in both modes at three corners, DRC, LVS, equivalence,
-crossings, gate-level simulation, power and IR drop, and every own check passes. One check
-fails: the sign-off's comparison of the final netlist with the RTL, where its RTL reader
-gave up on this design's size and the fall-back reader pairs 543 registers of
-two-dimensional arrays with nothing. The outputs, clocks and resets were proved equal, and
-the project's own proof of the final netlist against the RTL (`make equiv-final`) gives
-EQUIVALENT. The item stands in [signoff/pending](signoff/pending) as a fault of the tool.
+The block is signed off: `make signoff`, run from a clean clone of commit 2629db0 beside the
+locked limits, gave SIGNOFF PASS for fecd, with 29 checks passed and frozen, antenna, levels,
+faults and record not applicable (run 13). The RTL comparison that failed in run 11 passes,
+after the register arrays and two constructs that made the RTL read large were rewritten in
+plain forms. Every own check passes on that layout; the four-state reset check passed there
+after its lister was moved to a deep stack (commit 99fc1c3), since the clone's copy stopped
+on the recursion limit.
 
-Closed: the specification, the reference model and its cases, the full-size RTL, the
-twelve-run self-checking testbench (100% of lines, 99.7% of branches; mutants 28 of 30 and
-19 of 20), a directed testbench of the register block's resets and crossings, the
-constraints for both modes, the seven-layer set-up, placement with 16 scan chains, the
-clock tree with its trunk and H-tree, routing without router violations, the GDS, and the
-project's own checks (four-state reset, scan shift through every chain, skew and insertion
-at each corner, SLVT share, strap tracks, upper layers), which all pass on this layout.
-
-Proposed for RTL freeze: commit 43f5a2f. Its cells take 14,102 um2 after synthesis and the
-memories 7,303 um2, so 50% utilization at 1.6:1 gives a core of 261.8 x 163.6 um and, with
-the 2.16 um margins, a die of about 266.0 x 167.9 um (44,667 um2), before snapping to the
-placement grid. The layouts so far use the outline sized from the first synthesis, a die of
-257.472 x 162.000 um (41,710 um2), in which the cells start at 54% and end at 62% after
-routing; the floorplan takes the new outline when the RTL is frozen.
+Closed: the specification, the reference model and its cases, the full-size RTL (frozen, with
+the two later plain-form rewrites), the twelve-run self-checking testbench (100% of lines,
+99.7% of branches; mutants 27 of 30 and 19 of 20), a directed testbench of the register
+block's resets and crossings, the constraints for both modes, the seven-layer set-up,
+placement with 16 scan chains, the clock tree with its trunk and H-tree, routing without
+router violations, the change stage for the last hold margins, the GDS, the hand-off views,
+and the project's own checks (four-state reset, scan shift through every chain, skew and
+insertion at each corner, SLVT share, strap tracks, upper layers), which all pass on this
+layout. CI (`.ci/run`) took 17 minutes in a clean clone of commit 2629db0.
 
 The block relies on the chip's bump map: its VSS bumps must sit at multiples of 50 um from
 the block's origin and its VDD bumps 25 um further in both directions, since the pads along
 the south, west and east edges feed the straps under their part on the die
 ([doc/plan.rst](doc/plan.rst), Power grid).
 
-Known weaknesses: the hold slack at FF is +1.3 ps in sign-off, thinner than the flow's own
-extraction showed (+5.1 ps); the bench sees only the total of dropped retries, not that more than
-seven fall in one cycle (the model proves the burst); mutant 93 (the last-record registers
-loaded in every cycle) survives and is equivalent at the specified clocks
-([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst)); the SRAM timing and power views
-are typical only, so every figure touching the memories is an estimate; the RTL read of the
-sign-off's RTL comparison needs over 30 GB of memory on this design.
+Known weaknesses: the VSS drop leaves only 0.12% of the supply to the bumps, package and top;
+the new survivor 11 (one bit of the erasure decoder's power table) has no test yet
+([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst)), and survivor 93 is equivalent
+only at the specified clocks; the bench sees only the total of dropped retries, not that
+more than seven fall in one cycle (the model proves the burst); the SRAM timing and power
+views are typical only, so every figure touching the memories is an estimate; the compare
+form of the table lookups cost about 6,000 cells; global routing left 16 gcell edges one
+track over, which the detailed router cleared ([runs/13_signoff.rst](runs/13_signoff.rst)).
+
+## Release
+
+Release 1.0 is not made. Its views are built and checked: `make views` writes the GDS,
+abstract, netlists, SPEF, timing models, SDCs and seven-layer set-up into build/views, the
+abstract and the three timing models are committed under [views/](views/) and pass sign-off's
+`rebuilt` check in run 13, and `make check-model` found every port group of the three models
+within 2.3 ps of the block (run 13). The integration notes are
+[doc/integration.rst](doc/integration.rst). The release run (`make signoff` once more on the
+release commit, then `signoff run signoff/fecd.toml --release`) and the tag v1.0 wait for the
+next session, since one whole sign-off run takes about three hours here.
 
 ## Test
 
     make test
 
-runs `signoff run signoff/fecd.toml --only lock,design,bench,coverage,mutants`. `.ci/run` also runs the
-flow through placement (`make place`), proves the placed netlist equal to the RTL
+runs `signoff run signoff/fecd.toml --only lock,design,bench,coverage,mutants`. `.ci/run` runs it
+beside the flow through placement (`make place`), proves the placed netlist equal to the RTL
 (`make equiv`), checks the constraints before routing (`make early`), holds the
 placed design to its floorplan and scan targets (`make check-floorplan`), runs the
 register block's testbench (`make regs-test`), and shows each own check failing on a
 damaged input (`make check-floorplan-faults`, `check-place-faults`, `check-lanes-faults`,
-`regs-faults`). `make signoff` builds the block to GDS, runs the whole sign-off command and
-then every own check (`make checks`) and the equivalence proof of the final netlist (`make equiv-final`).
+`regs-faults`). `make signoff` builds the block to GDS and its views, runs the whole sign-off
+command and then every own check (`make checks`) and the equivalence proof of the final netlist
+(`make equiv-final`). `make views` builds the hand-off views and `make check-model` checks the
+timing models against the block.
 
 ## Tools
 
@@ -106,8 +125,10 @@ from `tools/`; [tools/README.rst](tools/README.rst) says which runs each step.
 | model/ | the reference model, its self-checks and the case generator |
 | tests/ | bench cases (generated by model/gen_cases.py) and the benches of the own checks |
 | constraints/ | one SDC for each mode |
-| flow/ | the seven-layer set-up, floorplan, grid, scan, placement and checks |
+| flow/ | the seven-layer set-up, synthesis settings, floorplan, power grid, scan, placement, clock tree, routing, change stage, views and checks |
 | scripts/ | the project's own checks beside the sign-off command |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
+| views/ | the abstract and the three timing models, generated by `make views-commit` |
 | runs/ | the table of runs and a record of each run that decided something |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, design review and integration notes |
+| tools/ | everything that names the team's own tools |
