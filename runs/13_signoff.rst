@@ -171,3 +171,29 @@ its log.
 
 The static drop rose from run 11's 1.82% and 2.67% to 2.54% on VDD and 2.88% on VSS, so
 VSS keeps 0.12 points of the 3% limit; the figure was not traced further in this run.
+
+Timing models
+-------------
+
+``make check-model`` on run 13's layout (project checkout, same DEF) timed the flat
+block and a wrapper of each model with the functional constraints. Worst slack in ps,
+block against model:
+
+.. code-block:: text
+
+   corner SS   rx 304.8/304.8 setup, 38.4/39.2 hold   tx 364.7/364.5, 108.8/108.4
+               apb_in 3419.3/3419.3, 54.2/53.8   apb_out 4669.3/4668.6, 141.7/141.8
+               scan_in 209.0/206.7, 36.0/35.7   scan_out 483.9/484.1, 79.2/79.2
+   corner TT   rx 372.3/372.3, 22.5/23.2   tx 424.2/424.1, 77.8/77.7
+               apb_in 3886.9/3886.9, 36.5/36.2   apb_out 4762.2/4761.7, 98.7/98.8
+               scan_in 322.8/320.5, 20.3/20.1   scan_out 532.1/532.2, 51.4/51.4
+   corner FF   rx 405.7/405.2, 11.4/12.0   tx 456.8/456.6, 59.4/59.4
+               apb_in 4150.3/4150.3, 25.8/25.5   apb_out 4813.7/4813.2, 72.5/72.7
+               scan_in 384.9/382.7, 12.1/12.0   scan_out 558.2/558.1, 34.5/34.5
+
+Every judged group agrees within 2.3 ps; the largest, scan_in setup, is the model
+reading 2.2 to 2.3 ps less at each corner. The two resets are not judged: the block
+bounds them by a maximum delay that ignores the synchronizer's clock latency, and the
+model's arcs include it (285.1, 227.4 and 197.0 ps more on ``rst_n``). The block's own
+figures here come from the views' extraction, a few ps from sign-off's (FF hold of the
+rx group: 11.4 here, 9.2 with sign-off's parasitics).
