@@ -166,8 +166,11 @@ with this run's parasitics where they need them. In the clone, the four-state re
 check failed: its register lister stopped on Python's recursion limit in the reset cone
 of the new compare-per-entry lookups (``RecursionError``, ``xcheck FAIL: reset registers
 not listed``). Commit 99fc1c3 runs the lister on a deep stack, and the check then passed
-on the same RTL and netlist (above). The clone's other own checks passed as listed in
-its log.
+on the same RTL and netlist (above). The clone's other own checks passed (register
+block, scan shift, SLVT, straps, upper layers, clock tree at SS, TT and FF), and its
+``make equiv-final`` proved the final netlist equal to the RTL (EQUIVALENT). The make
+target therefore ended with status 2, from the reset check alone, 169 minutes after the
+start.
 
 The static drop rose from run 11's 1.82% and 2.67% to 2.54% on VDD and 2.88% on VSS, so
 VSS keeps 0.12 points of the 3% limit; the figure was not traced further in this run.
