@@ -19,8 +19,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The RTL is frozen at commit 43f5a2f; the one change since, commit 9b58e23, rewrites register
-arrays as vectors with the same function, for the reason its message gives. Figures are at SS
+The RTL is frozen at commit 43f5a2f. Two changes since, commits 9b58e23 and feb743b, rewrite
+register arrays as vectors and the epoch rotation and table lookups in plain forms, with the
+same function, for the reasons their messages give. Figures are at SS
 (0.63 V, 100 C) unless stated, and come from run 13: `make signoff` from a clean checkout of
 commit 2629db0 beside the locked limits ([runs/13_signoff.rst](runs/13_signoff.rst)).
 
