@@ -24,6 +24,9 @@ endef
 
 .PHONY: views views-commit check-model
 
+# the final stage leaves its database and GDS beside its DEF
+$(FINAL_DB) $(FINAL_DEF) $(ORFS_RESULTS)/6_final.gds: $(BUILD)/final.def ;
+
 views: $(VIEWS)/fecd.gds $(VIEWS)/fecd.lef $(VIEWS)/fecd.v $(VIEWS)/fecd_pg.v \
        $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_SETUP)
 	ls -l $^
