@@ -153,9 +153,45 @@ run's byte for byte), with this run's parasitics, at commits 99fc1c3 and dae27e9
    check-model: every judged port group of the SS, TT and FF models within 2.3 ps
                of the flat block
 
-The SLVT share rose from 4.41% (run 11) and 5.39% (run 12c) to 18.73%. Synthesis gave
-about 18.5 to 19.1% in runs 12 and 13 alike, and the layout steps brought it down to about
-5% in run 12 but not in run 13; the cause was not traced. It stays under the 25% limit. The port checks
+The SLVT share rose from 4.41% (run 11) and 5.39% (run 12c) to 18.73%. It stays under the
+25% limit. The steps that size cells are the same in runs 11, 12 and 13, and run 12c had the
+same outline, so the netlist set it. Counted afterwards on this run's stage databases, over
+the cells with a function and without ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SLVT share
+     - threshold swaps, to SLVT / to LVT
+   * - synthesis
+     - 18.52% of 108,514
+     -
+   * - global placement
+     - 14.59% of 115,320
+     - 2,918 / 8,432
+   * - placement repair
+     - 21.56% of 114,529
+     - 8,538 / 1,326
+   * - clock tree and its repair
+     - 18.75% of 124,494
+     - 1,335 / 2,914
+   * - routed
+     - 18.85% of 126,245
+     - 1,333 / 871
+   * - final
+     - 18.82% of 126,454
+     - 0 / 0
+
+With the compare-form lookups, placement started at -146.7 ps (730 failing ends, 676 of
+them in the set update) against -72.3 ps (82) in run 11, and its repair turned 8,538 cells
+to SLVT. After the clock tree, the repair's whole-design sizing pass is the one that turned
+most of them back in run 11 (39,688 cells resized and kept, 22,165 of them in threshold). In
+this run that pass (16,776 cells) left six ends under the repair's own margin and was taken
+back, so only 7,450 resizes were kept. The direction of run 11's threshold changes is inferred
+from its log, since no database of runs 11 or 12 is kept, and no layout run has tested the
+inference. On the final layout 32 SLVT cells have under 30 ps of setup slack, 1,985 have 30 to
+50 ps and 21,785 more than 50 ps, so a threshold recovery step could return many of them. The port checks
 ran only in the functional mode at each corner and in the shift mode at FF, since one
 session takes about 16 minutes; the shift mode's other corners were not run on this
 layout (on run 11's layout all six passed).
