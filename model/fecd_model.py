@@ -675,6 +675,7 @@ class Model:
         self.drop_stales = []
         self.history_blocks = []
         self.commits = []
+        self.engine_commits = []
         self.warnings = []
         self.sessions = []
         self.stats = {
@@ -721,6 +722,9 @@ class Model:
 
     def trace_commit(self, cycle, taken):
         self.commits.append((cycle, taken["kind"], taken["s"], taken["c"], tuple(taken["flips"])))
+        if taken["kind"] == "eed":
+            w = taken["w"]
+            self.engine_commits.append((cycle, taken["s"], taken["c"], w[1], w[2], tuple(taken["flips"])))
 
     def counters_at(self, cycle):
         values = dict((name, 0) for name in COUNTER_NAMES)
@@ -826,11 +830,12 @@ class Model:
         # the flush cycle runs, but nothing it decides is kept or counted
         self.uncounted = True
         self.flush_queues.append((session.end, [len(lane.fifo) for lane in session.lanes]))
-        saved = (len(self.outputs), len(self.commits), len(self.races))
+        saved = (len(self.outputs), len(self.commits), len(self.races), len(self.engine_commits))
         session.step(session.end - session.t0)
         del self.outputs[saved[0]:]
         del self.commits[saved[1]:]
         del self.races[saved[2]:]
+        del self.engine_commits[saved[3]:]
         self.uncounted = False
 
 

@@ -304,6 +304,137 @@ def grid_pattern():
     return pattern
 
 
+# Erasure sweeps. Every target is a 3 x 3 grid of wrong bits in one block, with the two erasures of one
+# component on one grid line and the third bit of that line reliable. A row target puts the erasures in
+# the row part of a component of set k, a column target in the column part of one of set k + 1. The
+# other grid lines fail until the engine has corrected the target, so a wrong engine result leaves the
+# grid in the output. Rows and columns of block k lie in one half, which alternates from block to block,
+# so that the grids of neighbouring blocks never share a component. The retry case sweeps the row part
+# and dr3_race the column part.
+SENT_COLUMNS = 111
+SWEEP_ROW_FIRST = GRID_BLOCK + 2
+SWEEP_ROW_GRIDS = 10
+SWEEP_COLUMN_FIRST = 16
+SWEEP_COLUMN_GRIDS = 8
+
+
+def sweep_half(b):
+    return 0 if b % 2 == 0 else 64
+
+
+def sweep_targets(kind):
+    # Pairs two apart keep rows 0 and 1 out of one grid, because a column whose wrong bits are all
+    # reliable has its erasures there. Disjoint pairs come first.
+    targets = dict((half, []) for half in (0, 64))
+    for half in targets:
+        for i in sorted(range(64), key=lambda i: (i % 4 > 1, i)):
+            targets[half].append((kind, half + i, half + (i + 2) % 64))
+    return targets
+
+
+def sweep_pattern(kind, first, second, second_rel, lines, cross):
+    # lines[0] carries the erasures at first and second, cross[2] is the third bit of that line
+    pattern = {}
+    for n, line in enumerate(lines):
+        for m, position in enumerate(cross):
+            rel = 3
+            if n == 0 and m < 2:
+                rel = (0, second_rel)[m]
+            key = (line, position) if kind == "row" else (position, line)
+            pattern[key] = rel
+    return pattern
+
+
+def sweep_block(rng, half, chosen, used_rows, used_cols):
+    free_rows = [row for row in range(half, half + 64) if row not in used_rows and row > 1]
+    free_cols = [col for col in range(half, half + 64) if col not in used_cols]
+    rng.shuffle(free_rows)
+    rng.shuffle(free_cols)
+
+    # a grid without a sent column takes one first, so that its wrong bits reach the output
+    sent = [col for col in free_cols if col < SENT_COLUMNS]
+    free_cols = [col for col in free_cols if col >= SENT_COLUMNS] + sent
+    columns = []
+    for kind, first, second in chosen:
+        need = 1 if kind == "row" else 3
+        picks = []
+        if kind == "column" or min(first, second) >= SENT_COLUMNS:
+            picks.append(free_cols.pop())
+        while len(picks) < need:
+            picks.append(free_cols.pop(0))
+        columns.append(picks)
+
+    pattern = {}
+    placed = []
+    for (kind, first, second), picks in zip(chosen, columns):
+        second_rel = 1 if second < first else rng.randrange(2)
+        if kind == "row":
+            lines = [free_rows.pop() for _ in range(3)]
+            cross = [first, second] + picks
+        else:
+            lines = picks
+            cross = [first, second, free_rows.pop()]
+        pattern.update(sweep_pattern(kind, first, second, second_rel, lines, cross))
+        placed.append((kind, lines[0], first, second))
+    return pattern, placed
+
+
+def sweep_patterns(rng, kind, first_block, grids):
+    pending = sweep_targets(kind)
+    patterns = []
+    placed = []
+    b = first_block
+    while pending[0] or pending[64]:
+        half = sweep_half(b)
+        used_rows = set()
+        used_cols = set()
+        chosen = []
+        for target in pending[half]:
+            first, second = target[1:]
+            used = used_cols if kind == "row" else used_rows
+            if first in used or second in used:
+                continue
+            used.update((first, second))
+            chosen.append(target)
+            if len(chosen) == grids:
+                break
+        for target in chosen:
+            pending[half].remove(target)
+
+        pattern, lines = sweep_block(rng, half, chosen, used_rows, used_cols)
+        patterns.append(pattern)
+        for _, line, first, second in lines:
+            # component whose engine result flips the erasures, and their positions
+            if kind == "row":
+                placed.append((b, line, SIZE + first, SIZE + second))
+            else:
+                placed.append((b + 1, line, first, second))
+        b += 1
+    return patterns, placed
+
+
+def sweep_check(name, kind, placed):
+    def sweep(model):
+        engine = set()
+        for cycle, s, c, e0, e1, flips in model.engine_commits:
+            if e0 in flips and e1 in flips:
+                engine.add((s, c, e0, e1))
+        missed = [target for target in placed if target not in engine]
+        if missed:
+            raise SystemExit("%s: sweep targets (set, component, e0, e1) without their engine result: %s" % (
+                name, missed[:6]))
+        positions = set(range(SIZE, 2 * SIZE) if kind == "row" else range(SIZE))
+        first = set(e0 for s, c, e0, e1 in placed)
+        second = set(e1 for s, c, e0, e1 in placed)
+        if first != positions or second != positions:
+            raise SystemExit("%s: sweep leaves out %d first and %d second erasure positions" % (
+                name, len(positions - first), len(positions - second)))
+        sets = sorted(set(s for s, c, e0, e1 in placed))
+        return "%s part sweep in sets %d to %d: %d engine results, positions %d to %d as e0 and as e1" % (
+            kind, sets[0], sets[-1], len(placed), min(positions), max(positions))
+    return sweep
+
+
 def case_retry(seed):
     stream = Stream(seed)
     rng = random.Random(seed + 1000)
@@ -318,6 +449,10 @@ def case_retry(seed):
     # engine results of set 16 send three deltas each to set 17, which has no lane at age 1
     stream.block(pattern=erasure_patterns(rng, GRID_BLOCK - 1, 21))
     stream.block(pattern=grid_pattern())
+    stream.block()
+    sweep, targets = sweep_patterns(rng, "row", SWEEP_ROW_FIRST, SWEEP_ROW_GRIDS)
+    for pattern in sweep:
+        stream.block(pattern=pattern)
     for _ in range(12):
         stream.block(info=0)
 
@@ -356,7 +491,7 @@ def case_retry(seed):
                 model.stats["dh_peak"], model.stats["dq_peak"]))
         return "grid in B(%d): flip queue peak %d, delta queue peak %d, deferred for flip queue room %d" % (
             GRID_BLOCK, model.stats["dh_peak"], model.stats["dq_peak"], model.stats["deferred_flip_room"])
-    return stream, [retries, special_rows, grid]
+    return stream, [retries, special_rows, grid, sweep_check("retry", "row", targets)]
 
 
 def race_pattern(patterns, k, i, j, q1, q2, others):
@@ -380,8 +515,11 @@ def case_dr3(seed):
     patterns = {}
     for race in RACES:
         race_pattern(patterns, *race)
-    for b in range(16):
+    for b in range(SWEEP_COLUMN_FIRST):
         stream.block(pattern=patterns.get(b))
+    sweep, targets = sweep_patterns(random.Random(seed + 1000), "column", SWEEP_COLUMN_FIRST, SWEEP_COLUMN_GRIDS)
+    for pattern in sweep:
+        stream.block(pattern=pattern)
     for _ in range(12):
         stream.block(info=0)
 
@@ -399,7 +537,7 @@ def case_dr3(seed):
             found.append("B(%d) row %d col %d: taken at %d, set %d comp %d discarded at %d"
                          % (k, i, j, hit["taken_cycle"], hit["set"], hit["comp"], hit["cycle"]))
         return "races: " + "; ".join(found)
-    return stream, [races]
+    return stream, [races, sweep_check("dr3", "column", targets)]
 
 
 def bits_of(commit):

@@ -87,3 +87,108 @@ mutants are 27 of 30 and 19 of 20. The old survivors stay (now numbered 12, 18 a
   bench's retry cases reach only some of the 256 positions. It needs a case that
   drives the engine with its first erasure at every position; that case was not
   written in this run, and the mutant stands as a listed miss.
+
+Erasure sweep
+-------------
+
+The retry case and ``dr3_race`` now end in an erasure sweep, which drives the engine
+with its first and its second erasure at every position of a component. Each target
+of the sweep is a 3 x 3 grid of wrong bits in one block. One grid line holds a
+component's two erasures (reliability 0, and 0 or 1 for the second) and one reliable
+wrong bit, so that the engine corrects it with three flips. The other lines fail
+bounded-distance decoding until the engine has corrected the target, so an engine
+result that goes wrong leaves the grid's wrong bits in the output, and every grid has
+a column below 111, which is sent. The grids of a block lie in one half of its rows and
+columns, alternating from block to block, so neighbouring blocks share no component.
+No grid holds both row 0 and row 1, because a column whose wrong bits are all reliable
+takes its erasures there and would be corrected by the engine on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - sets
+     - erasures in
+     - positions
+     - engine results
+   * - retry
+     - 19 to 32
+     - row part
+     - 128 to 255
+     - 128
+   * - dr3_race
+     - 17 to 32
+     - column part
+     - 0 to 127
+     - 128
+
+The erasure pairs are two positions apart within a half, so every position is the
+first erasure of one engine result and the second erasure of another, position 255
+(the overall parity bit) included, and no position is out of reach. The generator
+stops unless every target is corrected by an engine result that flips both of its
+erasures, and unless the targets reach every position of their part as first and as
+second erasure. The sweep is split over two runs because 256 grids in the retry case
+alone overflowed the retry queues and left targets without their engine result.
+Both cases stay under the generator's limit of 6,000 lines (5,832 and 5,704).
+The cases are written by ``python3 model/gen_cases.py``, which leaves the other ten
+cases unchanged.
+
+On the mutant bench of run 13's mutant draw, mutant 11 now fails the retry run,
+and the same run passes with no mutant (``+signoff_mutant=150``):
+
+.. code-block:: text
+
+   ERROR cycle 5091: row 3987 (rx cycle 4187): tx_data differs in bits 0000000000004000000000400001
+   ERROR cycle 5095: row 3991 (rx cycle 4191): tx_data differs in bits 0000000000004000000000400001
+   ERROR cycle 5133: row 4029 (rx cycle 4229): tx_data differs in bits 0000000000004000000000400001
+   ERROR cycle 5478: FAIL_BLOCKS is 2, expected 0
+   ERROR cycle 5498: FAIL_COMPONENTS is 6, expected 0
+   ERROR cycle 5518: CORRECTED_BITS is 2400, expected 2409
+   ERROR cycle 5538: RETRIES_ISSUED is 945, expected 924
+   ERROR cycle 5558: RETRIES_OK is 475, expected 476
+   BENCH FAIL
+
+Mutant 12, the GF cube bit, still passes all twelve runs on that bench, as the
+argument above expects.
+
+``signoff run signoff/fecd.toml --only bench,coverage -j 4`` on the regenerated
+cases passes 16 of 16 bench items and 3 of 3 coverage items, with 100% of lines
+(1,161) and 99.7% of branches (348 of 349). The branch not reached is still the
+two-flip ordering arm of ``rtl/fecd_eed_dec.sv``. Wall time of each run, as the
+simulator reports it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - wall time (s)
+   * - workload
+     - 0.57
+   * - high_noise
+     - 0.33
+   * - retry
+     - 0.50
+   * - dr3_race
+     - 0.83
+   * - dr8_deltas
+     - 0.33
+   * - drop_burst
+     - 0.35
+   * - framing
+     - 0.52
+   * - last_record
+     - 0.33
+   * - retry_flush
+     - 0.20
+   * - apb
+     - 0.30
+   * - apb_reset (case clean)
+     - 0.37
+   * - core_reset
+     - 0.57
+
+The sweep raises the retry counts of ``dr3_race`` (1,058 retries issued, 130
+succeeded, 8 dropped), and four components of its grids stay failing at retirement
+in the model and the RTL alike, which leaves no wrong bit in a sent column. Each
+position is reached by exactly one engine result per erasure input, so a fault in a
+table entry is seen through that one grid.
