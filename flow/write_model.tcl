@@ -21,3 +21,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 write_timing_model -library_name fecd_$corner $::env(LIB)
+
+# the model names its estimate in its own comment
+set note "arcs through the SRAM macros rest on their typical-only timing views, which every corner takes"
+set handle [open $::env(LIB)]
+set text [read $handle]
+close $handle
+if {![regsub {comment : "";} $text "comment : \"$note\";" text]} {
+  puts "write_model: no empty comment attribute in $::env(LIB)"
+  exit 1
+}
+set handle [open $::env(LIB) w]
+puts -nonewline $handle $text
+close $handle
