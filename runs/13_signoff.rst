@@ -24,10 +24,11 @@ beside the rest.
             die_area_um2=44980 utilisation_pct=58.3 ir_drop_pct=2.88
             port_skew_ns=0.0148 clock_skew_ns=0.027 placed_cells=127096
 
-R5: frozen reads N/A because the configuration freezes nothing, as a block that is
-not an engineering change needs; antenna reads N/A because the kit's technology LEF
-has no antenna rules; faults reads N/A because the project lists no fault of its own (its own checks are each shown failing on a damaged input by their own make targets instead). rebuilt passes: the committed abstract and
-the three timing models equal those that this run built.
+Frozen reads N/A because the configuration freezes nothing, as a block that is not an
+engineering change needs. Antenna reads N/A because the kit's technology LEF has no antenna
+rules. Faults reads N/A because the project lists no fault of its own; its own checks are
+each shown failing on a damaged input by their own make targets instead. Rebuilt passes, so
+the committed abstract and the three timing models equal those that this run built.
 
 The RTL comparison
 ------------------

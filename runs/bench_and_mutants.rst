@@ -1,5 +1,5 @@
-Run 06: bench, coverage and mutants on the full RTL
-===================================================
+Bench, coverage and mutants
+===========================
 
 The first complete bench run (commit 1851408) failed two of its ten runs: the
 workload read 4 bubbles at the design point, where the design review asks for
@@ -84,9 +84,8 @@ mutants are 27 of 30 and 19 of 20. The old survivors stay (now numbered 12, 18 a
 - 11, bit 14 of one entry of the power table inverted in the erasure decoder's first
   position syndrome (``rtl/fecd_pos_syn.sv``, ``u_eed.u_dec.u_syn0``). It changes the
   syndrome only when the engine's first erasure lies at that one position, and the
-  bench's retry cases reach only some of the 256 positions. It needs a case that
-  drives the engine with its first erasure at every position; that case was not
-  written in this run, and the mutant stands as a listed miss.
+  bench's retry cases reached only some of the 256 positions. The erasure sweep
+  below was written for it.
 
 Erasure sweep
 -------------
