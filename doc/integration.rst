@@ -1,21 +1,20 @@
 Integration notes
 =================
 
-``fecd`` is delivered as a hardened block: one flat level with ten SRAM macros inside, a
-single supply, two clocks and 618 signal pins on three edges. It is built for ASAP7 with a
-seven-layer metal stack and uses every layer up to M7, so the top routes around it and joins
-its supply from the bumps above. Its die is 266.976 x 168.480 um. The figures below name the
-run that made them, and run 13 is the layout at this outline. The ports and registers are specified in *Ports and
-registers*, and the block itself in *Simplon-FECD slice*.
+``fecd`` is delivered as a hardened block: one flat level with ten SRAM macros inside, a single
+supply, two clocks and 618 signal pins on three edges. It is built for ASAP7 with a seven-layer
+metal stack and uses every layer up to M7, so the top routes around it and joins its supply
+from the bumps above. Its die is 266.976 x 168.480 um, and run 13 signed off the layout at this
+outline. The ports and registers are specified in *Ports and registers*, and the block itself
+in *Simplon-FECD slice*.
 
 Views
 -----
 
-``make views`` writes the views of whatever final layout the flow has left, into
-``build/views``. It takes about two minutes after ``make final``. ``make views-commit``
-copies the abstract and the three timing models into ``views/``, where they are committed
-as generated files whose first line names their generator. The netlists, GDS and SPEF are
-never committed.
+``make views`` writes the views of whatever final layout the flow has left into
+``build/views``. ``make views-commit`` copies the abstract and the three timing models into
+``views/``, where they are committed as generated files whose first line names their
+generator. The netlists, GDS and SPEF are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +24,8 @@ never committed.
      - contents
      - written by
    * - ``fecd.gds``
-     - the merged GDS of the final layout; the kit has no layout for ``fakeram_256x128``
-       and ``fakeregfile_128x64``, so the ten memories are empty cells in it
+     - the merged GDS of the final layout. The kit has no layout for ``fakeram_256x128`` and
+       ``fakeregfile_128x64``, so the ten memories are empty cells in it.
      - the flow's merge (KLayout)
    * - ``fecd.lef``
      - abstract: outline, ``CLASS BLOCK``, every signal pin with its layer and shape,
@@ -34,12 +33,12 @@ never committed.
        over the whole die
      - the router, ``flow/write_abstract.tcl``
    * - ``fecd.v``, ``fecd_pg.v``
-     - final netlist without and with supply connections; the second also holds the
-       taps, fill and decap cells
+     - final netlist without and with supply connections. The second also holds the taps,
+       fill and decap cells.
      - the router, ``flow/write_abstract.tcl``
    * - ``fecd_SS.spef``, ``fecd_TT.spef``, ``fecd_FF.spef``
      - parasitics from the seven-layer extraction rules, with the via resistances of
-       ``setRC.tcl``; the rules hold one process model, so the three files are equal
+       ``setRC.tcl``. The rules hold one process model, so the three files are equal.
      - the router, ``flow/write_spef.tcl``
    * - ``fecd_SS.lib``, ``fecd_TT.lib``, ``fecd_FF.lib``
      - timing model of each corner (below)
@@ -52,11 +51,9 @@ never committed.
        ``platform7.tcl``, which derives them from the installed kit (``make platform``)
      - tclsh
 
-The views need the router and OpenROAD-flow-scripts with the ASAP7 platform; *Tools* says
-which program runs each step. ``make check-model`` needs OpenROAD and takes 20 to 30
-minutes. Both constraint files source the sign-off command's ``/opt/signoff/sdc.tcl``, which
-places the port delays at the mean clock arrival (see Port budgets), so a top that reads them
-needs that file too.
+The views need the router and OpenROAD-flow-scripts with the ASAP7 platform. *Tools* says which
+program runs each step. ``make check-model`` needs OpenROAD and took 22 minutes on the layout
+of run 13.
 
 .. list-table::
    :header-rows: 1
@@ -85,39 +82,40 @@ Each model is a library named ``fecd_SS``, ``fecd_TT`` or ``fecd_FF`` with one c
 ``fecd``. It is written in a session of its own that holds only its corner's cell libraries
 and the memories' typical views, from the routed parasitics and the functional constraints.
 Two settings of those constraints change for the models. ``FECD_NO_DRIVING_CELL`` leaves the
-inputs undriven, so that no driver's delay is counted into the arcs; the router's writer gave
-the same model either way. ``FECD_SCAN_EN_FREE`` leaves ``scan_en`` free, so that the models
-also carry the arcs of the scan ports and serve the shift mode.
+inputs undriven, so that no driver's delay is counted into the arcs. ``FECD_SCAN_EN_FREE``
+leaves ``scan_en`` free, so that the models also carry the arcs of the scan ports and serve the
+shift mode.
 
 A model holds setup and hold checks at every input against ``clk`` or ``pclk`` (``rx_``,
 ``apb_``, ``scan_in``, ``scan_en``, ``rst_n``, ``presetn``), clock-to-output arcs at every
 output (``tx_``, ``apb_``, ``scan_out``), tables over the clock and data slews and the output
 load, pin capacitances, and the insertion delay of ``clk`` and ``pclk`` as minimum and
-maximum clock tree paths. ``scan_mode`` has no arc: it is held at 0 in ``func`` and at 1 in
+maximum clock tree paths. ``scan_mode`` has no arc. It is held at 0 in ``func`` and at 1 in
 ``shift``, and must be static at the top.
 
 The models must be timed with propagated clocks. With ideal clocks the timer takes the
 model's clock tree delay out of its arcs, and the figures then no longer match the block.
-The top's 5% cell derates must apply to the block's instance: its clock-to-output arcs are
-nominal and take the derate there, while its setup and hold arcs already carry the block's
-own derates, which the timer does not apply to checks.
+The top's 5% cell derates must apply to the block's instance. The clock-to-output arcs are
+nominal and take the derate there. The setup and hold arcs already carry the block's own
+derates, and the timer does not derate checks.
 
 Every path from an input ends at a register and every path to an output starts at one, so no
-arc of the models passes through a memory. The block's own timing through the memories, which it closes itself, rests
-on their typical-only views, derated by 10% at every corner.
+arc of the models passes through a memory. The block closes its own timing through the
+memories on their typical-only views, derated by 10% at every corner.
 
 ``make check-model`` times, at each corner, the flat block from its netlist and parasitics
 with the full functional constraints, and a wrapper that holds one instance of the block from
 its abstract and model with the same constraints. In the wrapper the port delays take the
-arrival at the block's reference register that the block measured. The check fails where a
-port group's worst setup or hold slack differs from the block's by more than 5 ps.
+arrival at the block's reference register that the block measured (see Port budgets). The
+check fails where a port group's worst setup or hold slack differs from the block's by more
+than 5 ps. The differences below are those that the check printed, from unrounded slacks.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - largest difference, rx\_, tx\_, apb\_ and scan groups (run 13)
-     - rst_n, presetn (not judged)
+     - rst_n, presetn (not judged, run 13)
    * - SS
      - 2.2 ps (``scan_in`` setup, the model 2.2 ps lower)
      - model higher by 285.1 and 53.9 ps
@@ -139,55 +137,50 @@ Pins
 
 Signal pins are 0.024 um wide and reach 0.084 um into the die from its edge, centred on the
 routing tracks of their layer (offset 0.012 um, pitch 0.048 um on M4 and M5). Coordinates are
-pin centres from the block's origin, its lower left corner. Within each row the pins are
-spread evenly between the two ends given, and snapped to the tracks.
+pin centres from the block's origin, its lower left corner, on the layout of run 13. Within
+each row the pins are spread evenly between the two ends given, and snapped to the tracks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 8 44 14 14
+   :widths: 12 8 8 58 14
 
    * - ports
      - edge
      - layer
      - order
-     - run 11 (um)
-     - run 13 (um)
+     - ends (um)
    * - ``rx_``
      - west
      - M4
-     - north to south: ``rx_valid``, ``rx_start``, then for each column *c* from 0 to 127
-       ``rx_data[c]``, ``rx_rel[2c+1]``, ``rx_rel[2c]``; from 1.0 um below the core's
-       top edge to 1.0 um above its bottom edge
-     - y 158.844 to 3.180
+     - north to south, from 1.0 um below the core's top edge to 1.0 um above its bottom
+       edge: ``rx_valid``, ``rx_start``, then ``rx_data[c]``, ``rx_rel[2c+1]`` and
+       ``rx_rel[2c]`` for each column *c* from 0 to 127
      - y 165.324 to 3.180
    * - ``tx_``
      - east
      - M4
-     - north to south: ``tx_valid``, ``tx_start``, ``tx_data[0]`` to ``tx_data[110]``;
-       from 1.0 um below the core's top edge to 2.0 um above the hard-decision memories
-     - y 158.844 to 88.140
+     - north to south, from 1.0 um below the core's top edge to 2.0 um above the
+       hard-decision memories: ``tx_valid``, ``tx_start``, ``tx_data[0]`` to ``tx_data[110]``
      - y 165.324 to 88.140
    * - scan
      - north
      - M5
-     - west to east: ``scan_en``, ``scan_mode``, then ``scan_in[k]``, ``scan_out[k]`` for
-       *k* from 0 to 15; over the entry band
-     - x 4.140 to 64.380
+     - west to east over the entry band: ``scan_en``, ``scan_mode``, then ``scan_in[k]``
+       and ``scan_out[k]`` for *k* from 0 to 15
      - x 4.140 to 63.900
    * - APB
      - north
      - M5
-     - west to east: ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``,
-       ``apb_addr[11]`` to ``apb_addr[0]``, then ``apb_wdata[b]``, ``apb_rdata[b]`` for
-       *b* from 31 to 0, ``apb_ready``, ``apb_slverr``; over the decode channel
-     - x 76.716 to 157.788
+     - west to east over the decode channel: ``pclk``, ``presetn``, ``apb_sel``,
+       ``apb_enable``, ``apb_write``, ``apb_addr[11]`` to ``apb_addr[0]``, then
+       ``apb_wdata[b]`` and ``apb_rdata[b]`` for *b* from 31 to 0, ``apb_ready``,
+       ``apb_slverr``
      - x 76.236 to 167.292
    * - ``rst_n``, ``clk``
      - north
      - M5
      - 3.0 um and 1.0 um west of the core's east edge, at the north-east corner where the
        chip's clock spine ends
-     - x 252.300, 254.316
      - x 261.804, 263.820
 
 Clocks
@@ -199,35 +192,50 @@ memories' clock pins join the register tree. ``pclk`` has a small tree of its ow
 registers of the APB side. The specification allows 350 ps of insertion from the ``clk`` pin
 and 80 ps of skew, and requires the port registers within 30 ps of the mean arrival.
 
+Insertion delay from the clock pin on the layout of run 13, in ps:
+
 .. list-table::
    :header-rows: 1
+   :widths: 14 30 18 38
 
-   * - corner
-     - ``clk`` to the registers (ps)
-     - ``clk`` mean arrival (ps)
-     - ``pclk`` to the registers (ps)
-     - ``pclk`` mean arrival (ps)
-   * - SS
+   * - clock, corner
+     - every register and memory (own check)
+     - mean arrival (sign-off)
+     - port register farthest from the mean (sign-off)
+   * - ``clk``, SS
      - 301.5 to 330.7
      - 303.6
-     - 68.6 to 70.9
-     - 67.0
-   * - TT
+     - 318.5, mean + 14.8
+   * - ``clk``, TT
      - 236.1 to 263.6
      - 240.4
-     - 51.6 to 54.0
-     - 51.0
-   * - FF
+     - 254.9, mean + 14.5
+   * - ``clk``, FF
      - 200.6 to 228.1
      - 207.0
+     - 221.1, mean + 14.2
+   * - ``pclk``, SS
+     - 68.6 to 70.9
+     - 67.0
+     - 65.9, mean - 1.1
+   * - ``pclk``, TT
+     - 51.6 to 54.0
+     - 51.0
+     - 49.8, mean - 1.1
+   * - ``pclk``, FF
      - 42.3 to 44.9
      - 42.3
+     - 41.1, mean - 1.2
 
-The ranges are the late arrival at every register and memory clock pin without derates,
-from the project's clock tree check on the layout of run 13 with sign-off's parasitics.
-The mean arrivals are sign-off's, midway between the derated early and late arrivals at
-the registers. Sign-off found the port registers at most 14.8 ps from the mean (run 13).
-``make check-model`` measured means 4 to 5 ps lower from the views' own extraction.
+The ranges are the late arrival at every register and memory clock pin without derates, from
+the project's clock tree check with sign-off's parasitics. The mean arrivals and the port
+registers are from sign-off's clock check, which counts 529 port registers on ``clk`` and 384
+on ``pclk``. The own check's arrivals and sign-off's figures come from different tools'
+reports, and for ``pclk`` they do not line up exactly. Sign-off's mean lies 1.6 ps below the
+earliest arrival that the own check lists at SS and 0.6 ps below it at TT, and the two agree
+within 0.1 ps at FF. Sign-off's port register at SS lies 2.7 ps below that earliest arrival.
+``make check-model`` measured means from the views' own extraction that are 4.7 to 4.8 ps
+lower for ``clk`` and 0.2 to 0.4 ps lower for ``pclk`` (run 13).
 
 The top's clock should reach the ``clk`` pin so that its own registers that talk to the
 block are clocked at the pin's arrival plus the block's mean arrival, since the port budgets
@@ -293,6 +301,32 @@ of hold uncertainty, and cells and nets 5% early and late derates. The crossings
 In the ``shift`` mode both clocks run at 10 ns, every ``clk`` port has 3,000 ps either way,
 and the ``pclk`` ports keep the budgets above.
 
+Both constraint files take ``at_mean_arrival`` from the sign-off command's
+``/opt/signoff/sdc.tcl``, and so do their copies among the views. A top without that command
+must replace those lines with fixed delays on ``-clock clk`` and ``-clock pclk``, as the
+wrapper of ``make check-model`` does. Every ``-max`` delay then takes the reference register's
+late arrival and every ``-min`` delay its early one, added to an input delay and subtracted
+from an output delay. From the views' extraction of run 13 these arrivals are, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` reference register, early / late
+     - ``pclk`` reference register, early / late
+   * - SS
+     - 277.1 / 320.4
+     - 60.2 / 73.0
+   * - TT
+     - 219.2 / 252.1
+     - 46.2 / 55.3
+   * - FF
+     - 189.1 / 215.6
+     - 38.6 / 45.6
+
+A flat timing run of the block can instead name a register clock pin near the mean arrival as
+``-reference_pin``, as ``at_mean_arrival`` does once the clock tree is built.
+
 Resets
 ------
 
@@ -355,10 +389,16 @@ The block has one supply domain, ``VDD`` and ``VSS``.
      - 2.88% (20.2 mV)
      - 13
 
-The memories' power comes from their Liberty views and the figures that the specification
-takes for them, 4 mW for each 256 x 128 memory and 2 mW for each 128 x 64 memory, so the total
-and the drop are estimates. The activity comes from a simulation without cell delays, so
-glitch power is left out.
+The memories' 72.5 mW has two parts, as sign-off's power report of every instance shows for
+run 13. Their Liberty views give 44.5 mW on the workload. Each memory clock pin takes 1.345 pJ
+an edge in those views, and the 128 x 64 memories have two (read and write), so each of the
+four 256 x 128 memories draws 2.84 to 2.88 mW and each of the six 128 x 64 memories 5.51 to
+5.52 mW, 0.13 mW of it leakage. Sign-off then adds the figure that the specification takes for
+each instance, 4 mW for a 256 x 128 memory and 2 mW for a 128 x 64 memory, 28.0 mW in all. The
+added part is not in the report's internal, switching and leakage power (71.7, 14.5 and
+1.7 mW, 87.9 mW together). Neither part is measured on a real memory, so the total and the
+drop are estimates. The activity comes from a simulation without cell delays, so glitch power
+is left out.
 
 The block relies on the chip's bump map. Its ``VSS`` bumps must sit at multiples of 50 um from
 the block's origin in both directions, and its ``VDD`` bumps 25 um further in both directions,
@@ -367,29 +407,39 @@ column's rail, six ``VDD`` straps 3 um apart or seven ``VSS`` straps 2.5 um apar
 the ``VDD`` and ``VSS`` pins of the abstract, and each bump must feed every strap under its
 pad. The ``VSS`` pads on the south and west edges cross the die edge and feed the straps under
 their part on the die, so the map must put a ``VSS`` bump at the block's origin. The feed
-points, one on every strap under every pad, are written by ``make feed-points``: 90 on
-``VDD`` and 148 on ``VSS`` in run 11, and 90 and 152 at the new outline (run 13).
+points, one on every strap under every pad, are written by ``make feed-points``, 90 on ``VDD``
+and 152 on ``VSS`` (run 13).
 
 The static drop above is measured from ideal sources at those feed points, at TT (0.70 V).
 The specification allows 3% on each rail, and drops at the two levels add, so the block
 leaves 0.46% (3.2 mV) of ``VDD`` and 0.12% (0.8 mV) of ``VSS`` to the bumps, the package and
-the top (run 13). Run 11, at the first outline, left 1.18% and 0.33%. The ``VSS`` share is
-thin, and the top must budget its own drop against it.
+the top (run 13). The ``VSS`` share is thin, and the top must budget its own drop against it.
 
 Scan
 ----
 
-The block has 16 scan chains, stitched by location after global placement. Chains 0 to 14 hold the
-``clk`` registers in 15 stripes from west to east, and chain 15 holds the ``pclk`` registers.
-Each chain runs south through the west half of its stripe and back north through the east
-half, so both of its ends lie near the scan pins on the north edge. No chain ends on a
-synchronizer's first stage.
+The block has 16 scan chains, stitched by location after global placement. Chains 0 to 14
+hold the ``clk`` registers in 15 stripes from west to east, and chain 15 holds the ``pclk``
+registers. Each chain runs south through the west half of its stripe and back north through
+the east half, so both of its ends lie near the scan pins on the north edge. No chain ends on
+a synchronizer's first stage.
 
-For shift, ``scan_mode`` and ``scan_en`` are held at 1 and both clocks run at 100 MHz; the
-project's shift simulation runs them in phase. ``scan_en`` selects the chains and is the test
-enable of every clock gate, and ``scan_mode`` holds both synchronized resets inactive. The scan
-flop of the library has only an inverted output, so every flop inverts: a chain of odd length
-delivers the complement of what was shifted in, and a chain of even length delivers it true.
+For shift, ``scan_mode`` and ``scan_en`` are held at 1 and both clocks run at 100 MHz.
+``scan_en`` selects the chains and is the test enable of every clock gate, and ``scan_mode``
+holds both synchronized resets inactive.
+
+Each chain is stitched within one clock domain, so no scan path passes from one clock to the
+other. The shift constraints give both clocks a 10 ns period with the same waveform, but they
+bound the paths between ``clk`` and ``pclk`` as asynchronous, as the functional constraints do
+(at most 10 ns without clock latency, and no hold check). They therefore assume no phase
+relation, and ``clk`` and ``pclk`` need not be in phase during shift. The project's shift
+simulation of the final netlist ran both clocks in phase and without cell timing. No other
+phase was simulated.
+
+The library's scan flop has only an inverted output, so every flop inverts. A chain of odd
+length delivers the complement of what was shifted in, and a chain of even length delivers it
+true. The wires of every chain carry an even number of inverters (run 13), so the flops alone
+set the polarity.
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +461,8 @@ delivers the complement of what was shifted in, and a chain of even length deliv
      - 396
      - true
 
-The lengths and polarities are those that the shift simulation of the final netlist read
-(``make scan-sim``, run 13; run 11 read the same). Every one of the 19,465 flops is on a chain.
+The lengths and polarities are those that the shift simulation of the final netlist read in
+run 13 (``make scan-sim``). Every one of the 19,465 flops is on a chain.
 
 Layers
 ------
@@ -420,8 +470,8 @@ Layers
 The block uses M1 to M7: M1 and M2 for the cell rails, M2 to M7 for signals, and M5, M6 and M7
 for power straps. It has no shape on M8, M9, V7 or V8 (run 13). Its pins are on M4 on the west
 and east edges and on M5 on the north edge, and its supply pins are the M7 straps. The
-abstract obstructs M1 to M7 over the whole die, so the top may not route over the block; it
-reaches the signal pins at the die edge and joins the supply through the bumps on the M7
+abstract obstructs M1 to M7 over the whole die, so the top may not route over the block. The
+top reaches the signal pins at the die edge and joins the supply through the bumps on the M7
 straps.
 
 Estimates, unchecked items and open items
@@ -432,26 +482,34 @@ Estimates:
 - The memories' timing views are typical only. Sign-off derates them by 10% at every corner,
   but the kit's cells are about 1.4 times slower at SS than at TT, so every timing figure that
   touches a memory inside the block is an estimate.
-- The memories' power is that of their Liberty views and the specification's figures, so the
-  block's power and its static drop are estimates.
+- The memories' power is that of their Liberty views with the specification's figure added to
+  each instance, so the block's power and its static drop are estimates.
 
 Not checked:
 
 - The models were compared with the block in the functional mode only, at the functional
   clock, with propagated clocks. The shift mode, capture at speed and a top with ideal clocks
   were not timed through the models.
+- Both constraint files, and their copies in ``build/views``, source the sign-off command's
+  ``/opt/signoff/sdc.tcl`` for the mean clock arrival. The fixed delays that replace it (Port
+  budgets) were timed only in the wrapper of ``make check-model``, in the functional mode, and
+  no top without the command has read the constraints.
 - The abstract has not been read by a top's router, and no DRC or LVS has run at a top. The
   memories are empty cells in the GDS, so a top's LVS must take them as black boxes.
 - The kit's technology LEF has no antenna rules, so neither the abstract nor the memories
   carry antenna values, and antennas on nets that cross the block's edge are not checked.
+- Only the static drop was analysed. Dynamic drop and electromigration were not, and the
+  kit's technology LEF has no current density limits.
 
 Open items:
 
 - The release run (``signoff run --release`` on the release commit) has not been made, so
   these views are not yet released.
-- The hold slack at FF is +8.4 ps in sign-off (run 13), and the thinnest port margin is the
-  scan inputs'. The top must not let a scan input change before the mean clock arrival at
-  the block's registers, which is what the minimum budget of 0 ps means.
+- The worst hold slack at FF is +8.4 ps in sign-off (run 13). The thinnest port hold margin at
+  FF is that of the ``rx_`` inputs, +9.2 ps in the project's port check of run 13 with
+  sign-off's parasitics. The core scan inputs follow at +11.3 ps. The top must not let an
+  input change before the mean clock arrival at the block's registers, which is what the
+  minimum budget of 0 ps means.
 - The ``VSS`` drop leaves 0.12% of the supply to the bumps, the package and the top (run 13).
-- The timing models were not written for the ``shift`` mode separately; they carry the scan
+- The timing models were not written for the ``shift`` mode separately. They carry the scan
   ports' arcs from the functional constraints with ``scan_en`` free.

@@ -491,8 +491,8 @@ The width west of the hard-decision band, less the metadata columns, is shared b
 the entry band and the decode channel in proportion to their units' cell area in the
 frozen RTL's synthesis (4,450 um2 against 6,672 um2: lanes 815, set update units 4,848,
 scheduler 589, registers 420). The metadata columns are 109 um tall and centred. Macros
-are placed by queries on their instance names, on the placement grid. The rx_ pins take
-the west edge in column order, each data bit beside its reliability, the tx_ pins the east
+are placed by queries on their instance names, on the placement grid. The ``rx_`` pins take
+the west edge in column order, each data bit beside its reliability, the ``tx_`` pins the east
 edge above the hard-decision memories, APB and scan pins the north edge, and clk and rst_n
 the north-east corner.
 
@@ -519,13 +519,14 @@ grids offset by half a pitch. Each bump feeds every M7 strap under its 16 um pad
 
 The block takes the chip's bump grid with its VSS bumps at multiples of 50 um from the
 die's origin and its VDD bumps 25 um further in both directions. The VSS pads on the south
-and west edges, and those at x = 250 um, cross the die edge and feed the straps under their
-part on the die, so the chip's bump map must put a VSS bump at the block's origin. The M7
-straps are grouped under the bump columns, each group of its column's rail: six VDD straps
-3 um apart or seven VSS straps 2.5 um apart under every pad, with channels of about 10 um
-between the groups. Over each memory the M5 straps come in pairs every 1.08 um, so that
-every one of its M4 supply stripes is joined at short steps. The straps take 19.7% of the
-M5 tracks, 19.2% of M6 and 18.9% of M7.
+and west edges cross the die edge and feed the straps under their part on the die, so the
+chip's bump map must put a VSS bump at the block's origin. The pads at x = 250 um span 242
+to 258 um and lie inside the 266.976 um outline. The M7 straps are grouped under the bump
+columns, each group of its column's rail: six VDD straps 3 um apart or seven VSS straps
+2.5 um apart under every pad, with channels of about 10 um between the groups. Over each memory
+the M5 straps come in pairs every 1.08 um, so that every one of its M4 supply stripes is
+joined at short steps. On the layout of run 13 the straps take 19.21% of the M5 track
+length, 18.84% of M6 and 18.52% of M7 (the project's strap check).
 
 The static drop is derived for the hard-decision pairs, which draw the most. Their 16 mW
 over four memories of 1,405 um2 and two 10 um pin channels (7,300 um2) is 2.2 W/mm2, or
