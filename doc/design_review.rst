@@ -117,7 +117,7 @@ last column says what has run since.
      - run 07: 12,128 hold buffers, 121,123 cells after routing against 103,974 after
        synthesis; the estimate was low
    * - DR13
-     - An 80 ps skew budget can put the tx_ registers 60 ps from the mean arrival, outside
+     - An 80 ps skew budget can put the ``tx_`` registers 60 ps from the mean arrival, outside
        the 30 ps window.
      - M
      - Port registers are budgeted within 30 ps of the mean arrival.
