@@ -4,8 +4,9 @@ Integration notes
 ``fecd`` is delivered as a hardened block: one flat level with ten SRAM macros inside, a single
 supply, two clocks and 618 signal pins on three edges. It is built for ASAP7 with a seven-layer
 metal stack and uses every layer up to M7, so the top routes around it and joins its supply
-from the bumps above. Its die is 266.976 x 168.480 um, and run 13 signed off the layout at this
-outline. The ports and registers are specified in *Ports and registers*, and the block itself
+from the bumps above. Its die is 266.976 x 168.480 um. Release 1.0 was signed off on this
+layout by runs 14 and 15 (the second with the release bars), which gave the same figures as
+run 13 on the same DEF, so the figures below name run 13. The ports and registers are specified in *Ports and registers*, and the block itself
 in *Simplon-FECD slice*.
 
 Views
@@ -501,10 +502,8 @@ Not checked:
 - Only the static drop was analysed. Dynamic drop and electromigration were not, and the
   kit's technology LEF has no current density limits.
 
-Open items:
+Open items and limits that stay with the release:
 
-- The release run (``signoff run --release`` on the release commit) has not been made, so
-  these views are not yet released.
 - The worst hold slack at FF is +8.4 ps in sign-off (run 13). The thinnest port hold margin at
   FF is that of the ``rx_`` inputs, +9.2 ps in the project's port check of run 13 with
   sign-off's parasitics. The core scan inputs follow at +11.3 ps. The top must not let an

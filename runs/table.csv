@@ -51,3 +51,8 @@ run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 13,2629db0,sign-off whole run SS,func,38.5,0.0,24.9,16,0,25137,127096
 13,2629db0,sign-off whole run FF,func,402.6,0.0,8.4,16,0,25137,127096
 13,2629db0,sign-off whole run SS,shift,3449.8,0.0,24.9,16,0,25137,127096
+14,fb0d8f9,sign-off whole run SS,func,38.5,0.0,24.9,16,0,25137,127096
+14,fb0d8f9,sign-off whole run FF,func,402.6,0.0,8.4,16,0,25137,127096
+14,fb0d8f9,sign-off whole run SS,shift,3449.8,0.0,24.9,16,0,25137,127096
+15,fb0d8f9,sign-off release run SS,func,38.5,0.0,24.9,16,0,25137,127096
+15,fb0d8f9,sign-off release run FF,func,402.6,0.0,8.4,16,0,25137,127096

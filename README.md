@@ -9,7 +9,7 @@ seven-layer metal stack (no M8, M9, V7 or V8), with ten SRAM macros.
 
 ![layout](runs/layout.png)
 
-The routed layout of run 13, 267.0 x 168.5 um, with the four hard-decision memories along
+The routed layout of release 1.0 (runs 13 to 15 built the same DEF), 267.0 x 168.5 um, with the four hard-decision memories along
 the south and east edges and the two metadata columns either side of the decode channel.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
@@ -21,79 +21,90 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The RTL is frozen at commit 43f5a2f. Two changes since, commits 9b58e23 and feb743b, rewrite
 register arrays as vectors and the epoch rotation and table lookups in plain forms, with the
-same function, for the reasons their messages give. Figures are at SS
-(0.63 V, 100 C) unless stated, and come from run 13: `make signoff` from a clean checkout of
-commit 2629db0 beside the locked limits ([runs/13_signoff.rst](runs/13_signoff.rst)).
+same function, for the reasons their messages give. Figures are at SS (0.63 V, 100 C) unless
+stated, and come from run 14: `make signoff` from a clean clone of the release commit fb0d8f9
+beside the locked limits ([runs/14_release.rst](runs/14_release.rst)). Run 15, the release run
+on the same commit, and run 13 gave the same sign-off figures from the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1,000 ps, 30 ps uncertainty, 5% derates | +38.5 ps worst slack at SS in the functional mode; TT +298.3, FF +402.6 | 13 |
-| hold at SS | 8 ps uncertainty | +24.9 ps worst slack, both modes | 13 |
-| hold at FF | 8 ps uncertainty | +8.4 ps worst slack, both modes (TT +15.4) | 13 |
-| modes | functional and scan shift | both timed at SS, TT and FF; 36 of 36 slack items pass | 13 |
-| input delay | 450 ps (demapper), from the mean clock arrival | rx_ inputs: +305.6 ps setup at SS, +9.2 ps hold at FF | 13 (own check) |
-| output delay | 400 ps (deframer) | tx_ outputs: +365.3 ps setup at SS, +59.7 ps hold at FF | 13 (own check) |
-| APB | 5 ns budget, 100 MHz clock asynchronous to the core | apb_ inputs +3,449.8 ps setup at SS and +23.6 ps hold at FF, outputs +4,668.8 and +68.9 ps; crossings by two-flop synchronizers, 8 of 8 crossing items pass | 13, port slack by own check |
-| scan shift | 100 MHz in the shift mode | +3,449.8 ps setup at SS, +24.9 ps hold; 16 chains shift through the final netlist | 13 |
-| full scan | every flop on a chain | 19,465 of 19,465 flops on 16 chains | 13 (own check) |
-| clock gating | clock gates | 8,960 of 19,465 registers behind the entry's two clock gates (46.0%) | 13 (own check) |
-| skew | 80 ps | 29.2 ps at SS, 27.5 ps at TT and FF | 13 (own check) |
-| insertion delay | 350 ps from the corner pin | 330.7 ps at the latest register at SS, 228.1 ps at FF | 13 (own check) |
-| port registers | within 30 ps of the mean arrival (sign-off's window on ASAP7) | at most 14.8 ps from the mean | 13 |
-| SLVT share | at most 25% of instances | 18.73% of the cells with a function | 13 (own check) |
-| power straps | at most 20% of tracks on M5, M6, M7 | 19.21%, 18.84%, 18.52% of the track length | 13 (own check) |
-| static IR drop | 3% per rail | VDD 2.54% (17.8 mV), VSS 2.88% (20.2 mV), at the bump feed points | 13 |
-| layers | no M8, M9, V7, V8 | none in the routed DEF or the GDS | 13 (own check) |
-| outline | 1.6:1 at 50% starting utilization; die 44,700 to 45,300 um2 | 266.976 x 168.480 um, 44,980 um2; 54% at the start, 58.3% after routing | 13 |
-| block spacing | 128 cycles | 128 (`FIGURE block_cycles`, workload) | 13 |
-| latency | at most 910 cycles | 904 in every bench run | 13 |
-| power | no limit | 115.9 mW at TT on the workload: memories 72.5 (their Liberty power and the specification's figures), sequential 21.6, combinational 12.2, clock 9.6 | 13 |
-| cells | about 50,000 (estimate); 100,000 planned | 108,526 after synthesis, 127,096 with a function after routing | 13 |
+| core clock, setup | 1,000 ps, 30 ps uncertainty, 5% derates | +38.5 ps worst slack at SS in the functional mode; TT +298.3, FF +402.6 | 14 |
+| hold at SS | 8 ps uncertainty | +24.9 ps worst slack, both modes | 14 |
+| hold at FF | 8 ps uncertainty | +8.4 ps worst slack, both modes (TT +15.4) | 14 |
+| modes | functional and scan shift | both timed at SS, TT and FF; 36 of 36 slack items pass | 14 |
+| input delay | 450 ps (demapper), from the mean clock arrival | rx_ inputs: +305.6 ps setup at SS, +9.2 ps hold at FF | 14 (own check) |
+| output delay | 400 ps (deframer) | tx_ outputs: +365.3 ps setup at SS, +59.7 ps hold at FF | 14 (own check) |
+| APB | 5 ns budget, 100 MHz clock asynchronous to the core | apb_ inputs +3,449.8 ps setup at SS and +23.6 ps hold at FF, outputs +4,668.8 and +68.9 ps; crossings by two-flop synchronizers, 8 of 8 crossing items pass | 14, port slack by own check |
+| scan shift | 100 MHz in the shift mode | +3,449.8 ps setup at SS, +24.9 ps hold; 16 chains shift through the final netlist | 14 |
+| full scan | every flop on a chain | 19,465 of 19,465 flops on 16 chains | 14 (own check) |
+| clock gating | clock gates | 8,960 of 19,465 registers behind the entry's two clock gates (46.0%) | 14 (own check) |
+| skew | 80 ps | 29.2 ps at SS, 27.5 ps at TT and FF | 14 (own check) |
+| insertion delay | 350 ps from the corner pin | 330.7 ps at the latest register at SS, 228.1 ps at FF | 14 (own check) |
+| port registers | within 30 ps of the mean arrival (sign-off's window on ASAP7) | at most 14.8 ps from the mean | 14 |
+| SLVT share | at most 25% of instances | 18.73% of the cells with a function | 14 (own check) |
+| power straps | at most 20% of tracks on M5, M6, M7 | 19.21%, 18.84%, 18.52% of the track length | 14 (own check) |
+| static IR drop | 3% per rail | VDD 2.54% (17.8 mV), VSS 2.88% (20.2 mV), at the bump feed points | 14 |
+| layers | no M8, M9, V7, V8 | none in the routed DEF or the GDS | 14 (own check) |
+| outline | 1.6:1 at 50% starting utilization; die 44,700 to 45,300 um2 | 266.976 x 168.480 um, 44,980 um2; 54% at the start (run 12), 58.3% after routing | 14 |
+| block spacing | 128 cycles | 128 (`FIGURE block_cycles`, workload) | 14 |
+| latency | at most 910 cycles | 904 in every bench run | 14 |
+| power | no limit | 115.9 mW at TT on the workload: memories 72.5 (their Liberty power and the specification's figures), sequential 21.6, combinational 12.2, clock 9.6 | 14 |
+| cells | about 50,000 (estimate); 100,000 planned | 108,516 after synthesis (sign-off's count), 127,096 with a function after routing | 14 |
 
 ## Status
 
-The block is signed off: `make signoff`, run from a clean clone of commit 2629db0 beside the
-locked limits, gave SIGNOFF PASS for fecd, with 29 checks passed and frozen, antenna, levels,
-faults and record not applicable (run 13). The RTL comparison that failed in run 11 passes,
-after the register arrays and two constructs that made the RTL read large were rewritten in
-plain forms. Every own check passes on that layout; the four-state reset check passed there
-after its lister was moved to a deep stack (commit 99fc1c3), since the clone's copy stopped
-on the recursion limit.
+Release 1.0 is signed off. On the release commit fb0d8f9, `make signoff` from a clean clone
+beside the locked limits gave SIGNOFF PASS for fecd with 30 checks passed (run 14), and
+`signoff run signoff/fecd.toml --release` from a second clean clone gave SIGNOFF PASS with the
+release bars (run 15). Frozen, antenna, levels and faults are not applicable in both, for the
+reasons in [runs/14_release.rst](runs/14_release.rst). The pending list is empty.
 
 Closed: the specification, the reference model and its cases, the full-size RTL (frozen, with
 the two later plain-form rewrites), the twelve-run self-checking testbench (100% of lines,
-99.7% of branches; mutants 27 of 30 and 19 of 20), a directed testbench of the register
+99.7% of branches, mutants 28 of 30 and 19 of 20), a directed testbench of the register
 block's resets and crossings, the constraints for both modes, the seven-layer set-up,
 placement with 16 scan chains, the clock tree with its trunk and H-tree, routing without
-router violations, the change stage for the last hold margins, the GDS, the hand-off views,
-and the project's own checks (four-state reset, scan shift through every chain, skew and
-insertion at each corner, SLVT share, strap tracks, upper layers), which all pass on this
-layout. CI (`.ci/run`) took 17 minutes in a clean clone of commit 2629db0.
+router violations, the change stage for the last hold margins, the GDS, the hand-off views
+and their timing-model check, and the project's own checks (four-state reset, scan shift
+through every chain, skew and insertion at each corner, SLVT share, strap tracks, upper
+layers, port budgets, full scan and clock gating).
 
-The block relies on the chip's bump map: its VSS bumps must sit at multiples of 50 um from
+The block relies on the chip's bump map. Its VSS bumps must sit at multiples of 50 um from
 the block's origin and its VDD bumps 25 um further in both directions, since the pads along
 the south, west and east edges feed the straps under their part on the die
 ([doc/plan.rst](doc/plan.rst), Power grid).
 
-Known weaknesses: the VSS drop leaves only 0.12% of the supply to the bumps, package and top;
-the new survivor 11 (one bit of the erasure decoder's power table) has no test yet
-([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst)), and survivor 93 is equivalent
-only at the specified clocks; the bench sees only the total of dropped retries, not that
-more than seven fall in one cycle (the model proves the burst); the SRAM timing and power
-views are typical only, so every figure touching the memories is an estimate; the compare
-form of the table lookups cost about 6,000 cells; global routing left 16 gcell edges one
-track over, which the detailed router cleared ([runs/13_signoff.rst](runs/13_signoff.rst)).
+Known weaknesses:
+
+- The VSS drop leaves only 0.12% of the supply to the bumps, the package and the top.
+- Survivor 93 is equivalent only at the specified clocks, and survivors 12 and 18 are
+  argued equivalent but not proven ([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst)).
+- The bench sees only the total of dropped retries, not that more than seven fall in one
+  cycle. The model shows the burst.
+- The SRAM timing and power views are typical only, so every figure touching the memories is
+  an estimate.
+- The compare form of the table lookups cost about 6,000 cells, and with it the placement
+  repair left the SLVT share at 18.7% instead of run 11's 4.4%
+  ([runs/13_signoff.rst](runs/13_signoff.rst)).
+- Global routing left 16 gcell edges one track over, which the detailed router cleared.
+- The constraints and their copies among the views take the mean clock arrival from the
+  sign-off command's helper, so a top without it must put in fixed delays
+  ([doc/integration.rst](doc/integration.rst), Port budgets).
 
 ## Release
 
-Release 1.0 is not made. Its views are built and checked: `make views` writes the GDS,
-abstract, netlists, SPEF, timing models, SDCs and seven-layer set-up into build/views, the
-abstract and the three timing models are committed under [views/](views/) and pass sign-off's
-`rebuilt` check in run 13, and `make check-model` found every port group of the three models
-within 2.3 ps of the block (run 13). The integration notes are
-[doc/integration.rst](doc/integration.rst). The release run (`make signoff` once more on the
-release commit, then `signoff run signoff/fecd.toml --release`) and the tag v1.0 wait for the
-next session, since one whole sign-off run takes about three hours here.
+Release 1.0 is tagged `v1.0`. Its design, flow, constraints, bench and views are those of
+commit fb0d8f9, on which runs 14 and 15 were made, and the commits after it up to the tag
+change only this README, doc/ and runs/. Nothing is open: every target above is met and the
+pending list is empty. The weaknesses above stay with the release.
+
+The views are built by `make views` into build/views: the merged GDS (the ten memories as
+empty cells), the abstract, the netlists with and without supplies, SPEF at SS, TT and FF, a
+timing model at each corner, the SDCs of both modes as signed off, and the seven-layer
+set-up. The abstract and the three timing models are committed under [views/](views/), and
+sign-off's `rebuilt` check found them equal to those just built in runs 14 and 15.
+`make check-model` found every judged port group of the three models within 2.2 ps of the
+block (run 15). The integration notes are [doc/integration.rst](doc/integration.rst).
 
 ## Test
 
