@@ -102,3 +102,27 @@ FF, in ps:
      - +6,794.6 / +29.6
 
 The shift mode's SS and TT sessions, which run 13 left out, are among them.
+
+The VSS drop
+------------
+
+Run 15's drop files (``ir/VSS.voltage.csv`` and ``ir/VSS.current.csv``) were read afterwards
+to find what sets the thin ``VSS`` margin. The worst point, 20.2 mV, lies in the metadata
+memory ``u_set_ram[1]`` at (70.06, 83.52) um, and all six metadata memories read 16.7 to
+20.2 mV on ``VSS`` against 7.0 to 11.1 mV on ``VDD``. The two metadata columns sit under the
+``VDD`` bump columns (``VDD`` straps at 67.5 to 82.5 um and 167.5 to 182.5 um), so they lie
+halfway between the ``VSS`` strap groups. The nearest ``VSS`` strap is 12.6 um west and the
+nearest ``VSS`` feed point 20.7 um away, against 8.5 um for ``VDD``. ``VDD`` is the mirror
+case, with its worst point (17.8 mV) on the east hard-decision memory beyond its last column.
+``VSS`` does not have fewer straps or feed points (38 M7 straps and 152 points, against 30
+and 90). Node voltages rebuilt from the branch currents matched 47,095 reported cell
+voltages within 0.46 mV, and put about half of the drop on the M7 strap and half on the
+12.5 um M6 and M5 path to the memory.
+
+Changes that would lower it, none of them run: moving both metadata columns 8 to 10 um west,
+so that they straddle a ``VSS`` and a ``VDD`` group (estimated to bring both rails near 14 to
+15 mV there, with the congestion at column B's mouth to be checked again); ``VSS`` M7 straps
+in the channels west of each column, fed through M6 (2 to 4 mV, within the 20% track limit);
+or a denser M6 grid over the columns (2 to 4 mV). More feed points cannot help, since every
+pad that the bump map allows already feeds every strap under it. The estimates are scaled by
+hand from the split above. The rise from run 11's 2.67% at the earlier outline was not traced.

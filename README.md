@@ -76,7 +76,8 @@ the south, west and east edges feed the straps under their part on the die
 
 Known weaknesses:
 
-- The VSS drop leaves only 0.12% of the supply to the bumps, the package and the top.
+- The VSS drop leaves only 0.12% of the supply to the bumps, the package and the top. The
+  metadata memories under the VDD bump columns set it ([runs/14_release.rst](runs/14_release.rst)).
 - Survivor 93 is equivalent only at the specified clocks, and survivors 12 and 18 are
   argued equivalent but not proven ([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst)).
 - The bench sees only the total of dropped retries, not that more than seven fall in one
