@@ -101,7 +101,12 @@ FF, in ps:
      - +489.3 / +34.3
      - +6,794.6 / +29.6
 
-The shift mode's SS and TT sessions, which run 13 left out, are among them.
+The shift mode's SS and TT sessions, which run 13 left out, are among them. Run 14's own turn
+through the six sessions passed later with the same figures line for line, and the make
+target then ran the full-scan and clock-gating count (19,465 of 19,465 flops on 16 chains,
+8,960 registers behind 2 clock gates, pass) and the equivalence proof of the final netlist
+against the RTL (EQUIVALENT). ``make signoff`` ended with status 0, 5 hours 2 minutes after
+the start, most of it in the sign-off run beside run 15 and the port check in turn.
 
 The VSS drop
 ------------

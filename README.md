@@ -57,7 +57,10 @@ Release 1.0 is signed off. On the release commit fb0d8f9, `make signoff` from a 
 beside the locked limits gave SIGNOFF PASS for fecd with 30 checks passed (run 14), and
 `signoff run signoff/fecd.toml --release` from a second clean clone gave SIGNOFF PASS with the
 release bars (run 15). Frozen, antenna, levels and faults are not applicable in both, for the
-reasons in [runs/14_release.rst](runs/14_release.rst). The pending list is empty.
+reasons in [runs/14_release.rst](runs/14_release.rst). The make target then ran every own
+check and the equivalence proof of the final netlist, and ended with status 0. The pending
+list is empty. CI (`.ci/run`) passed 11 of 11 steps in 15.5 minutes in a clean clone of
+commit 7ccca88 with an empty HOME.
 
 Closed: the specification, the reference model and its cases, the full-size RTL (frozen, with
 the two later plain-form rewrites), the twelve-run self-checking testbench (100% of lines,
