@@ -220,19 +220,22 @@ the drop budget and hand-off views that stand alone, was reviewed in the same wa
        the kit's libraries must match the project's port check on sign-off's parasitics
        within 1 ps for every port group, in both modes at SS and FF. The models state their
        mode and their tolerance per group, and bound the resets apart.
-     - runs 21 and 23: ``make check-model`` finds every port group within 1.0 ps of the
-       block at SS, TT and FF, with the resets within their bounds; run 21
-       (*Hand-off views*): ``make check-views`` on the SDCs of commit e9b979b finds every port group within 0.9 ps in both modes at SS and FF;
-       the single SDC of each mode of the release commit misses at SS (up to 1.4 ps), a
-       listed weakness; ``make check-views-faults`` fails release 1.0's copied SDC
+     - runs 21, 23 and 24: ``make check-model`` finds every port group within 1.0 ps of the
+       block at SS, TT and FF, with the resets within their bounds; runs 21 and 24
+       (*Hand-off views*; *Run 24: the release run of commit e674f85*):
+       ``make check-views`` on the SDCs of one file a mode and corner finds every port
+       group within 0.9 ps in both modes at SS and FF; the single SDC of each mode of
+       commit fc6798b missed at SS (up to 1.4 ps); ``make check-views-faults`` fails
+       release 1.0's copied SDC
    * - DR20
      - Sign-off's helper sets propagated clocks when it measures the mean arrival, so a plain
        copy of the SDC without ``set_propagated_clock`` times ideal clocks, and the port
        registers' spread about the mean (14.8 ps) shows as slack error.
      - M
      - The hand-off SDC sets propagated clocks itself.
-     - run 21 (*Hand-off views*): ``make check-views-faults`` fails the views' SDC with its
-       ``set_propagated_clock`` lines taken out
+     - runs 21 and 24 (*Hand-off views*; *Run 24: the release run of commit e674f85*):
+       ``make check-views-faults`` fails the views' SDC with its ``set_propagated_clock``
+       lines taken out
    * - DR21
      - 2.0% of 0.70 V is 14.0 mV against run 14's 17.8 mV on ``VDD`` and 20.2 mV on ``VSS``.
        Moving a metadata column midway between groups brings its nearest ``VSS`` strap from

@@ -8,8 +8,9 @@ from the bumps above. Its die is 266.976 x 168.480 um. These notes describe rele
 layout of the same RTL with spare cells, the power grid moved against the bump map and each
 port's buffer beside its pin (run 21). Figures name their run: run 21 for the layout of
 release 1.1, run 20 where a figure was measured on its predecessor, whose floorplan, grid,
-spare cells and placement run 21 keeps byte for byte, runs 22 and 23 for the release runs on
-the same layout, and run 13 for release 1.0's layout, which runs 14 and 15 signed off. The
+spare cells and placement run 21 keeps byte for byte, runs 22 and 23 for the runs on commit
+fc6798b and run 24 for the release run of commit e674f85, all on the same layout and with the
+same figures, and run 13 for release 1.0's layout, which runs 14 and 15 signed off. The
 ports and registers are specified in *Ports and registers*, and the block itself in
 *Simplon-FECD slice*.
 
@@ -124,24 +125,24 @@ modes name, for ``clk`` and ``pclk``:
      - ``u_entry.column[85].u_col.hold_complement[22]``
      - ``u_regs.counter[4][24]``
 
-Release 1.1 was signed off at commit fc6798b, whose ``make views`` wrote one SDC for each mode
-for all three corners, naming the register nearest the mean at SS, TT and FF together
-(``u_set_upd[5].u_set_upd.clean[12]`` and ``u_regs.counter[4][22]`` on run 21). That register
-is not the one that a session of SS alone picks, and ``make check-views`` found the port
-figures at SS up to 1.4 ps from the port check's, beyond the 1 ps the check allows, while FF
-stayed within 0.3 ps.
-Commit e9b979b writes the files above, one a corner, from the same layout: the signed-off
-layout, netlist, SPEF, abstract and models are unchanged, and only the SDCs differ. A top
-takes release 1.1's constraints from that commit's ``make views`` (*Hand-off views*).
+Release 1.1 is signed off at commit e674f85, whose ``make views`` writes the files above, one
+for each mode and corner, each from a session of its corner alone (run 24). An earlier commit
+of the same layout, fc6798b, wrote one SDC for each mode for all three corners, naming the
+register nearest the mean at SS, TT and FF together (``u_set_upd[5].u_set_upd.clean[12]`` and
+``u_regs.counter[4][22]``). That register is not the one that a session of SS alone picks, and
+``make check-views`` found the port figures at SS up to 1.4 ps from the port check's with
+those files, beyond the 1 ps the check allows (*Hand-off views*). Take the constraints from
+the release commit's ``make views``.
 
 ``make check-views`` times the views' netlist, SPEF and SDCs with the kit's libraries alone, in
 both modes at SS and FF, beside the project's port check on the routed layout with sign-off's
 parasitics. It fails where a port group's worst setup or hold differs by more than 1 ps, where
 a figure is missing, or where a views SDC holds anything but plain SDC commands.
-Every port group lay within 0.9 ps in both modes at SS and FF on the layout of release 1.1
-(run 21): within 0.1 ps at SS and up to 0.9 ps at FF, where the ``clk`` groups move by
-0.8 to 0.9 ps. With the single file of each mode of the release commit, the ``clk`` groups lay
-1.3 to 1.4 ps off at SS (*Hand-off views*).
+Every port group lay within 0.9 ps in both modes at SS and FF on the layout of release 1.1,
+in run 21's build and in the release run's clean clone (run 24), with the same figures: within
+0.1 ps at SS and up to 0.9 ps at FF, where the ``clk`` groups move by 0.8 to 0.9 ps. With the
+single file of each mode of commit fc6798b, the ``clk`` groups lay 1.3 to 1.4 ps off at SS
+(*Hand-off views*).
 
 Timing models
 ~~~~~~~~~~~~~

@@ -94,6 +94,8 @@ So release 1.1 has a whole sign-off run with SIGNOFF PASS from a clean clone of 
 the equivalence proof from ``make signoff`` in another clean clone of it (run 22). The single
 ``make signoff`` that ends with status 0 on this commit has not been made; it stays open for
 a run on a machine that holds nothing else.
+Run 24 made it on commit e674f85, which adds the per-corner views SDCs to this commit's flow
+(*Run 24: the release run of commit e674f85*).
 
 Own checks
 ----------

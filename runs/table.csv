@@ -81,3 +81,6 @@ spare_cells,6c0d5a0,sign-off slack check SS,shift,3443.0,0.0,24.8,8,0,,
 23,fc6798b,sign-off release run SS,func,30.8,0.0,23.1,56,0,,129120
 23,fc6798b,sign-off release run FF,func,406.7,0.0,7.9,56,0,,129120
 23,fc6798b,sign-off release run SS,shift,3478.0,0.0,23.1,56,0,,129120
+24,e674f85,make signoff with the release run SS,func,30.8,0.0,23.1,56,0,,129120
+24,e674f85,make signoff with the release run FF,func,406.7,0.0,7.9,56,0,,129120
+24,e674f85,make signoff with the release run SS,shift,3478.0,0.0,23.1,56,0,,129120

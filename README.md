@@ -9,7 +9,7 @@ seven-layer metal stack (no M8, M9, V7 or V8), with ten SRAM macros.
 
 ![layout](runs/layout.png)
 
-The routed layout of release 1.1 (runs 22 and 23, the same as run 21), 267.0 x 168.5 um, with the four
+The routed layout of release 1.1 (run 24, the same as run 21), 267.0 x 168.5 um, with the four
 hard-decision memories along the south and east edges and the two metadata columns either side
 of the decode channel.
 
@@ -24,54 +24,59 @@ The RTL is frozen at commit 43f5a2f. Two changes since, commits 9b58e23 and feb7
 register arrays as vectors and the epoch rotation and table lookups in plain forms, with the
 same function, for the reasons their messages give. Release 1.1 lays the same RTL out again
 with spare cells, a power grid moved against the bump map and each port's buffer beside its
-pin. The figures are those of its sign-off at commit fc6798b: sign-off's release run 23 and the
-own checks of run 22, each in a clean clone, whose final DEFs equal run 21's
-([runs/22_release11.rst](runs/22_release11.rst), [runs/21_port_buffers.rst](runs/21_port_buffers.rst)),
-at SS (0.63 V, 100 C) unless stated. Release 1.0's signed-off figures are in
+pin. The figures are those of its sign-off at commit e674f85, run 24: one `make signoff` in a
+clean clone, whose sign-off step was the release run and which then ran every own check, with
+`make views`, `make check-model` and `make check-views` in the same clone. Its final DEF equals
+run 21's, and the earlier runs 22 and 23 on commit fc6798b gave the same figures
+([runs/24_release11.rst](runs/24_release11.rst), [runs/22_release11.rst](runs/22_release11.rst),
+[runs/21_port_buffers.rst](runs/21_port_buffers.rst)), at SS (0.63 V, 100 C) unless stated. Release 1.0's signed-off figures are in
 [runs/14_release.rst](runs/14_release.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 1,000 ps, 30 ps uncertainty, 5% derates | +30.8 ps worst slack at SS in the functional mode; TT +287.7, FF +406.7 | 23 |
-| hold at SS | 8 ps uncertainty | +23.1 ps worst slack, both modes | 23 |
-| hold at FF | 8 ps uncertainty | +7.9 ps worst slack, both modes (TT +15.5) | 23 |
-| modes | functional and scan shift | both timed at SS, TT and FF; 36 of 36 slack items pass | 23 |
-| input delay | 450 ps (demapper), from the mean clock arrival | rx_ inputs: +310.9 ps setup at SS, +11.8 ps hold at FF | 22 (own check) |
-| output delay | 400 ps (deframer) | tx_ outputs: +287.8 ps setup at SS, +59.4 ps hold at FF | 22 (own check) |
-| APB | 5 ns budget, 100 MHz clock asynchronous to the core | apb_ inputs +3,478.0 ps setup at SS and +19.4 ps hold at FF, outputs +4,708.2 and +68.1 ps; crossings by two-flop synchronizers, 8 of 8 crossing items pass | 23, port slack by own check in 22 |
-| scan shift | 100 MHz in the shift mode | +3,478.0 ps setup at SS, +23.1 ps hold; 16 chains shift through the final netlist (own check, run 22) | 23 |
-| full scan | every flop on a chain | 19,465 of 19,465 flops on 16 chains; the 135 spare flops apart | 22 (own check) |
-| clock gating | clock gates | 8,960 of 19,465 registers behind the entry's two clock gates (46.0%) | 22 (own check) |
-| skew | 80 ps | 22.8 ps at SS, 24.9 ps at TT, 29.1 ps at FF | 22 (own check) |
-| insertion delay | 350 ps from the corner pin | 320.6 ps at the latest register at SS, 228.0 ps at FF | 22 (own check) |
-| port registers | within 30 ps of the mean arrival (the plan's window; sign-off's check allows 50 ps in the functional mode) | at most 17.0 ps from the mean (FF; 13.0 ps at SS), 0 of 529 `clk` and 384 `pclk` port registers outside the window | 23 |
-| SLVT share | at most 25% of instances | 16.27% of the cells with a function, spare cells left out | 22 (own check) |
-| power straps | at most 20% of tracks on M5, M6, M7 | 18.06%, 18.80%, 19.88% of the track length | 22 (own check) |
-| static IR drop | 3% per rail | VDD 1.96% (13.7 mV), VSS 2.30% (16.1 mV), at the bump feed points | 23 |
-| drop aim of release 1.1 | 2.0% per rail, leaving 1.0% to bumps, package and top | VDD met (1.96%); VSS missed by 2.1 mV after three attempts, 0.70% left to the top | 17 to 23 |
-| layers | no M8, M9, V7, V8 | none in the routed DEF or the GDS | 22 (own check) |
-| outline | 1.6:1 at 50% starting utilization; die 44,700 to 45,300 um2 | 266.976 x 168.480 um, 44,980 um2; 54% at the start (run 12), 58.7% after routing | 23 |
-| block spacing | 128 cycles | 128 (`FIGURE block_cycles`, workload) | 23 |
-| latency | at most 910 cycles | 904 in every bench run | 23 |
-| power | no limit | 116.0 mW at TT on the workload: memories 72.5 (their Liberty power and the specification's figures), sequential 21.7, combinational 12.1, clock 9.6 | 23 |
-| spare cells | about 1% of the cell area | 135 groups, 1,485 cells, 165.3 um2 (0.94%) | 22 (own check) |
-| cells | about 50,000 (estimate); 100,000 planned | 108,516 after synthesis (sign-off's count), 129,120 placed after routing | 23 |
-| timing models | within 5 ps of the block for every port group (own tolerance) | largest difference 1.0 ps (`apb_` outputs' setup at SS); the resets within their bounds | 21, 23 |
-| hand-off constraints | the views' SDC, netlist and SPEF alone within 1 ps of the port check | within 0.9 ps for every port group in both modes at SS and FF with the SDCs of commit e9b979b; those of the release commit miss at SS by up to 1.4 ps (see the weaknesses) | 21 |
+| core clock, setup | 1,000 ps, 30 ps uncertainty, 5% derates | +30.8 ps worst slack at SS in the functional mode; TT +287.7, FF +406.7 | 24 |
+| hold at SS | 8 ps uncertainty | +23.1 ps worst slack, both modes | 24 |
+| hold at FF | 8 ps uncertainty | +7.9 ps worst slack, both modes (TT +15.5) | 24 |
+| modes | functional and scan shift | both timed at SS, TT and FF; 36 of 36 slack items pass | 24 |
+| input delay | 450 ps (demapper), from the mean clock arrival | rx_ inputs: +310.9 ps setup at SS, +11.8 ps hold at FF | 24 (own check) |
+| output delay | 400 ps (deframer) | tx_ outputs: +287.8 ps setup at SS, +59.4 ps hold at FF | 24 (own check) |
+| APB | 5 ns budget, 100 MHz clock asynchronous to the core | apb_ inputs +3,478.0 ps setup at SS and +19.4 ps hold at FF, outputs +4,708.2 and +68.1 ps; crossings by two-flop synchronizers, 8 of 8 crossing items pass | 24, port slack by own check |
+| scan shift | 100 MHz in the shift mode | +3,478.0 ps setup at SS, +23.1 ps hold; 16 chains shift through the final netlist (own check) | 24 |
+| full scan | every flop on a chain | 19,465 of 19,465 flops on 16 chains; the 135 spare flops apart | 24 (own check) |
+| clock gating | clock gates | 8,960 of 19,465 registers behind the entry's two clock gates (46.0%) | 24 (own check) |
+| skew | 80 ps | 22.8 ps at SS, 24.9 ps at TT, 29.1 ps at FF | 24 (own check) |
+| insertion delay | 350 ps from the corner pin | 320.6 ps at the latest register at SS, 228.0 ps at FF | 24 (own check) |
+| port registers | within 30 ps of the mean arrival (the plan's window; sign-off's check allows 50 ps in the functional mode) | at most 17.0 ps from the mean (FF; 13.0 ps at SS), 0 of 529 `clk` and 384 `pclk` port registers outside the window | 24 |
+| SLVT share | at most 25% of instances | 16.27% of the cells with a function, spare cells left out | 24 (own check) |
+| power straps | at most 20% of tracks on M5, M6, M7 | 18.06%, 18.80%, 19.88% of the track length | 24 (own check) |
+| static IR drop | 3% per rail | VDD 1.96% (13.7 mV), VSS 2.30% (16.1 mV), at the bump feed points | 24 |
+| drop aim of release 1.1 | 2.0% per rail, leaving 1.0% to bumps, package and top | VDD met (1.96%); VSS missed by 2.1 mV after three attempts, 0.70% left to the top | 17 to 19, 24 |
+| layers | no M8, M9, V7, V8 | none in the routed DEF or the GDS | 24 (own check) |
+| outline | 1.6:1 at 50% starting utilization; die 44,700 to 45,300 um2 | 266.976 x 168.480 um, 44,980 um2; 54% at the start (run 12), 58.7% after routing | 24 |
+| block spacing | 128 cycles | 128 (`FIGURE block_cycles`, workload) | 24 |
+| latency | at most 910 cycles | 904 in every bench run | 24 |
+| power | no limit | 116.0 mW at TT on the workload: memories 72.5 (their Liberty power and the specification's figures), sequential 21.7, combinational 12.1, clock 9.6 | 24 |
+| spare cells | about 1% of the cell area | 135 groups, 1,485 cells, 165.3 um2 (0.94%) | 24 (own check) |
+| cells | about 50,000 (estimate); 100,000 planned | 108,516 after synthesis (sign-off's count), 129,120 placed after routing | 24 |
+| timing models | within 5 ps of the block for every port group (own tolerance) | largest difference 1.0 ps (`apb_` outputs' setup at SS); the resets within their bounds | 21, 24 |
+| hand-off constraints | the views' SDC, netlist and SPEF alone within 1 ps of the port check | within 0.9 ps for every port group in both modes at SS and FF: within 0.1 ps at SS, 0.8 to 0.9 ps for the `clk` groups at FF | 24 |
 
 ## Status
 
-Release 1.1 (commit fc6798b) is signed off by `signoff run signoff/fecd.toml --release` from a
-clean clone beside the locked limits (run 23): SIGNOFF PASS, 30 checks passed, frozen, antenna,
-levels and faults not applicable, with the committed views equal to those just built
-(`rebuilt`) and every recorded figure within 2% (`record`). In the same clone `make views` and
-`make check-model` passed. `make signoff` from a second clean clone (run 22) built the same
-final DEF (MD5 6aaa6f123496a07972f5fd5f5e7ae050), and every own check and the equivalence
-proof of the final netlist passed there. Its sign-off step, the same command without
-`--release`, was killed twice by the kernel's out-of-memory killer while other runs shared
-the machine, so the single `make signoff` that the release asks for has not yet ended with
-status 0 on this commit; that run stays open
-([runs/22_release11.rst](runs/22_release11.rst)).
+Release 1.1 (commit e674f85) is signed off by one `make signoff SIGNOFF_ARGS=--release` from a
+clean clone beside the locked limits (run 24). It ended with status 0: its sign-off step, `signoff
+run signoff/fecd.toml -j 4 --release`, gave SIGNOFF PASS with 30 checks passed and frozen,
+antenna, levels and faults not applicable, with the committed views equal to those just built
+(`rebuilt`) and every recorded figure within 2% (`record`); every own check and the
+equivalence proof of the final netlist passed after it. In the same clone `make views`,
+`make check-model` and `make check-views` passed. The final DEF has the MD5 sum
+6aaa6f123496a07972f5fd5f5e7ae050, the same as in runs 21, 22 and 23
+([runs/24_release11.rst](runs/24_release11.rst)). Commit fc6798b, which holds the same layout
+with one views SDC a mode, had the release run (run 23) but no whole `make signoff`, whose
+sign-off step was killed for memory twice (run 22).
+The release run and `make signoff` were one run here: `SIGNOFF_ARGS=--release` gave the
+release bars to `make signoff`'s sign-off step, and no separate run without `--release` was
+made on e674f85.
 
 Release 1.0 (commit fb0d8f9) stays signed off (runs 14 and 15) and buildable from its commit.
 
@@ -103,16 +108,8 @@ Known weaknesses:
   but does not predict sign-off's figure ([runs/16_drop_model.rst](runs/16_drop_model.rst)).
 - Global routing left 56 gcell edges one track over, 51 of them where signals cross metadata
   column B on M6; the detailed router cleared them.
-- The views' constraints of commit fc6798b, one file a mode for all corners, put the port
-  figures at SS up to 1.4 ps from the port check's, beyond the 1 ps that `make check-views`
-  allows. Commit e9b979b writes one file for each mode and corner from the same layout, which
-  pass within 0.9 ps, but it came after the sign-off of release 1.1, so the release commit's
-  `make views` still writes the old files ([runs/handoff_views.rst](runs/handoff_views.rst)).
 - `make check-views` compares SS and FF, not TT, and no top has read the views. At FF the
   per-corner constraints lie 0.8 to 0.9 ps from the port check, close to the 1 ps allowed.
-- The single `make signoff` run on commit fc6798b has not ended with status 0: its sign-off
-  step was killed for memory twice. Run 23's `--release` run on a clean clone of the same
-  commit passed, and run 22's own checks and equivalence proof passed.
 
 ## Releases
 
@@ -122,20 +119,22 @@ lands in a later commit, since a row cannot name the commit that holds it.
 | release | commit signed off | runs | verdict |
 |---|---|---|---|
 | 1.0 | fb0d8f9 | 14 (`make signoff` from a clean clone), 15 (`--release`) | SIGNOFF PASS in both, pending list empty |
-| 1.1 | fc6798b | 22 (`make signoff` from a clean clone), 23 (`--release` from a second clean clone) | SIGNOFF PASS in run 23, pending list empty; run 22 built the block and views and passed every own check and the equivalence proof, but its sign-off step was killed for memory twice, so `make signoff` has not ended with status 0 on this commit |
+| 1.1 | e674f85 | 24 (`make signoff SIGNOFF_ARGS=--release` from a clean clone, then `make views check-model check-views` in it) | SIGNOFF PASS, `make signoff` status 0, pending list empty |
 
 Release 1.0's design, flow, constraints, bench and views are those of commit fb0d8f9, and the
 commits after it up to ae362c7 change only this README, doc/ and runs/. A clean clone of fb0d8f9
 still builds it, and the README of commit ae362c7 lists the weaknesses that stay with it.
-Release 1.1 is built from a clean clone of commit fc6798b, with the same RTL and testbench.
+Release 1.1 is built from a clean clone of commit e674f85, with the same RTL and testbench.
+Commit fc6798b holds the same layout and models with one views SDC a mode; its release run
+(run 23) passed, but it has no whole `make signoff` and is not a release.
 
 The views are built by `make views` into build/views: the merged GDS (the ten memories as
 empty cells), the abstract, the netlists with and without supplies, SPEF at SS, TT and FF from
 sign-off's extraction, a timing model at each corner, the SDCs in plain SDC (one for each mode
-and corner from commit e9b979b on, one for each mode at fc6798b), and the seven-layer set-up. The abstract and the three timing models are committed under
+and corner), and the seven-layer set-up. The abstract and the three timing models are committed under
 [views/](views/), and sign-off's `rebuilt` check found them equal to those just built in runs
-22 and 23. `make check-model` found every judged port group of the three models within 1.0 ps
-of the block, in run 21's build and in run 23's clean clone. The integration notes are
+22, 23 and 24. `make check-model` found every judged port group of the three models within
+1.0 ps of the block, in run 21's build and in the clean clones of runs 23 and 24. The integration notes are
 [doc/integration.rst](doc/integration.rst), and the views' own record is
 [runs/handoff_views.rst](runs/handoff_views.rst).
 
@@ -151,7 +150,8 @@ register block's testbench (`make regs-test`), and shows each own check failing 
 damaged input (`make check-floorplan-faults`, `check-place-faults`, `check-lanes-faults`,
 `regs-faults`). `make signoff` builds the block to GDS and its views, runs the whole sign-off
 command and then every own check (`make checks`) and the equivalence proof of the final netlist
-(`make equiv-final`), three own checks at a time. `make views` builds the hand-off views,
+(`make equiv-final`), three own checks at a time. `make signoff SIGNOFF_ARGS=--release` makes its
+sign-off step the release run, as run 24 did. `make views` builds the hand-off views,
 `make check-model` checks the timing models against the block, and `make check-views` times
 the views' netlist, SPEF and SDCs alone against the port check on sign-off's parasitics
 (`make check-views-faults` shows it failing on damaged constraints). CI also runs
