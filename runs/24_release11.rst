@@ -118,9 +118,10 @@ outputs +287.8 / +59.4 ps in the functional mode, the figures of run 22.
 Views
 -----
 
-``make views`` found the abstract, netlists, SPEF and models up to date from the build and
-wrote the six SDCs, one for each mode and corner, and the seven-layer set-up. sign-off's
-``rebuilt`` check had already found the committed abstract and models equal to those built.
+``make views`` found the abstract, netlists, SPEF and models already built by ``make signoff``
+and wrote the GDS copy, the six SDCs, one for each mode and corner, and the seven-layer
+set-up. Sign-off's ``rebuilt`` check had already found the committed abstract and models
+equal to those built.
 
 ``make check-model`` passed at SS, TT and FF with run 23's figures: the largest difference of
 any judged group is 1.0 ps (``apb_`` outputs' setup at SS), and the resets lie within their
