@@ -94,6 +94,7 @@ class SetUnit:
     def __init__(self, memory, depth):
         self.words = memory
         self.clean = [True] * SIZE
+        self.plain_clean = [True] * SIZE
         self.queue = [None] * depth
         self.picks = []
         self.writes = {}
@@ -217,6 +218,7 @@ class Session:
         dq = model.dq
         dh = model.dh
         q_free = [dq - unit.valid_count() for unit in self.units]
+        queued = [set(entry[0] for entry in unit.queue if entry is not None) for unit in self.units]
         stats["dq_peak"] = max(stats["dq_peak"], dq - min(q_free))
         hd_free = [sum(1 for e in queue if e is None) for queue in self.flipq]
         stats["dh_peak"] = max(stats["dh_peak"], dh - min(hd_free))
@@ -233,7 +235,12 @@ class Session:
             unit = self.units[m]
             lane = self.lane_of_age.get(epoch - s)
             pick = None
+            if lane is not None and unit.clean[slot] and slot in queued[m]:
+                raise AssertionError("lane skips component %d of set %d with a delta queued at %d" % (slot, s, t))
             if lane is not None and not unit.clean[slot]:
+                if unit.plain_clean[slot]:
+                    # a read that a clean bit blind to the queue would have skipped
+                    model.kept_reads.append((self.t0 + t, s, slot))
                 candidate = unit.pickable(t, slot)
                 if dq - q_free[m] >= dq - 2 and candidate is not None:
                     pick = candidate
@@ -487,14 +494,16 @@ class Session:
                     raise AssertionError("delta queue overflow")
             else:
                 unit.queue[target][1] ^= delta
+        removed_comps = [set(self.units[m].queue[index][0] for index in removed[m]) for m in range(SET_MEMS)]
         for m, unit in enumerate(self.units):
             for index in removed[m]:
                 unit.queue[index] = None
         for m, index, comp, delta in placements:
             self.units[m].queue[index] = [comp, delta]
 
-        # the retiring set's queue is emptied after the age-5 forwards of slots 126 and 127
-        if slot == 1:
+        # the retiring set's queue is emptied with its last write-back, so that a delta
+        # still queued keeps its component failing in the record
+        if slot == 6:
             unit = self.units[epoch % SET_MEMS]
             stats["deltas_dropped_at_retire"] += unit.valid_count()
             unit.queue = [None] * dq
@@ -518,10 +527,18 @@ class Session:
                 comp, word, source = write
                 if source != "former" and forming is not None and forming >= 1 and m == forming % SET_MEMS:
                     raise AssertionError("memory of forming set %d written by %s at %d" % (forming, source, t))
+                if source == "former" and queued[m]:
+                    raise AssertionError("former writes component %d with deltas queued at %d" % (comp, t))
+                if comp in removed_comps[m]:
+                    raise AssertionError("write of component %d meets the removal of its delta at %d" % (comp, t))
                 unit.words[comp] = word
-                unit.clean[comp] = word[0] == 0
+                unit.clean[comp] = word[0] == 0 and comp not in queued[m]
+                if word[0] == 0 and comp in queued[m]:
+                    model.kept_writes.append((self.t0 + t, slot, comp, source))
+                unit.plain_clean[comp] = word[0] == 0
         for ns, comp, delta in enqueues:
             self.units[ns % SET_MEMS].clean[comp] = False
+            self.units[ns % SET_MEMS].plain_clean[comp] = False
 
         self.hd_step(t, flips_out, hd_free)
 
@@ -674,6 +691,8 @@ class Model:
         self.retire_hazards = []
         self.drop_stales = []
         self.history_blocks = []
+        self.kept_reads = []
+        self.kept_writes = []
         self.commits = []
         self.engine_commits = []
         self.warnings = []

@@ -199,6 +199,10 @@ def case_high_noise(seed):
     preamble(stream)
     for _ in range(16):
         stream.block(ber=1.2e-2)
+
+    # components turn clean again while deltas still arrive for them
+    for _ in range(2):
+        stream.block(ber=9e-3)
     for _ in range(12):
         stream.block(info=0)
 
@@ -209,7 +213,14 @@ def case_high_noise(seed):
         return "deferred %d (behind the taken result %d, flip queue room %d, delta queue room %d)" % (
             model.counters["deferred"], s["deferred_behind_taken"], s["deferred_flip_room"],
             s["deferred_delta_room"])
-    return stream, [deferrals]
+
+    def queued_reads(model):
+        # a zero write with a delta queued left the component failing, and a later lane read it
+        if not model.kept_reads:
+            raise SystemExit("high_noise: no lane read of a component kept failing by a queued delta")
+        return "reads kept by a queued delta: %s" % ", ".join(
+            "cycle %d set %d component %d" % read for read in model.kept_reads)
+    return stream, [deferrals, queued_reads]
 
 
 def erasure_patterns(rng, block, count):
@@ -947,7 +958,7 @@ def case_retry_flush(seed):
 CASE_TABLE = {
     "workload": (case_workload, 1),
     "clean": (case_clean, 2),
-    "high_noise": (case_high_noise, 3),
+    "high_noise": (case_high_noise, 229),
     "retry": (case_retry, 4),
     "dr3_race": (case_dr3, 5),
     "dr8_deltas": (case_dr8, 6),
