@@ -259,8 +259,9 @@ module fecd_sched #(
     end
   end
 
-  // the queue of the retiring set is emptied after the forwards of its last two reads
-  assign upd_qclr = {6{flush}} | ({6{slot == 7'd1}} & ep_ptr);
+  // the queue of the retiring set is emptied with its last write-back, so a delta
+  // still queued keeps its component failing in the record
+  assign upd_qclr = {6{flush}} | ({6{slot == 7'd6}} & ep_ptr);
 
   // former select, row epoch e >= 1, memory e mod 6, three cycles after the entry row
   logic [5:0] row_pointer;

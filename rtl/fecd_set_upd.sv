@@ -152,13 +152,28 @@ module fecd_set_upd #(
   end
 
   // write port: former, lane write-back or read-modify-write
-  logic form_write;
-  logic pipe_write;
-  logic write_clean;
+  logic          form_write;
+  logic          pipe_write;
+  logic          write_zero;
+  logic [6:0]    write_dist;
+  logic [DQ-1:0] write_queued;
+  logic          write_clean;
 
   assign form_write = form & form_en;
   assign pipe_write = stage_lane[6] | stage_rmw[6];
-  assign write_clean = form_write ? (form_word[16:0] == 17'd0) : stage_zero[4];
+  assign write_zero = form_write ? (form_word[16:0] == 17'd0) : stage_zero[4];
+
+  // a zero word leaves its component clean only if no delta for it is queued; the
+  // former writes only while the queue is empty
+  assign write_dist = stage_comp[48:42] - slot;
+
+  always_comb begin
+    for (int k = 0; k < DQ; k++) begin
+      write_queued[k] = queue_valid[k] & (queue_dist[k] == write_dist);
+    end
+  end
+
+  assign write_clean = write_zero & ~(pipe_write & (|write_queued));
 
   assign ram_wen = form_write | pipe_write;
   assign ram_waddr = form_write ? form_comp : stage_comp[48:42];
@@ -367,6 +382,13 @@ module fecd_set_upd #(
       dr2_former_only: assert (!(form && pipe_write));
       queue_room: assert (qclr || added_count <= queue_free);
       single_forward: assert ((forward & (forward - 1'b1)) == '0);
+      former_alone: assert (!(form_write && (|queue_valid)));
+      write_removal: assert (!(pipe_write && (|(write_queued & remove))));
+
+      // a lane never skips a component whose delta is queued
+      for (int k = 0; k < DQ; k++) begin
+        assert (!(lane && clean_slot && queue_valid[k] && queue_dist[k] == 7'd0));
+      end
 
       // a committed word already holds every delta queued before its decision
       if (own_taken) begin
