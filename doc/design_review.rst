@@ -266,3 +266,36 @@ the drop budget and hand-off views that stand alone, was reviewed in the same wa
      - The row names the commit on which the release's sign-off ran, and lands in a later
        commit.
      - the README's table of releases against ``runs/table.csv``
+
+Release 1.2 review
+------------------
+
+Release 1.2 mends the clean-bit rule of the set update units and lays the block out again.
+The failing case below was worked through the update rules as they stood, and the mend
+through the same case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 4 34 26
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - DR24
+     - LANES = 4, near the decoding threshold. The age-4 lane reads component 60 of set 140
+       in cycle *R* and finds it zero. In *R* + 5 a taken result of set 141 queues a delta
+       for it, and in *R* + 7 the zero write-back sets its clean bit while the delta waits
+       in a queue that the lane leaves no slot to apply. The age-5 lane skips the component
+       in *R* + 128, so the miscorrection of set 141 stays in block 140. A delta queued when
+       a set stops being live is emptied before the write-backs of components 123 to 127,
+       so such a write also sets the clean bit and the record misses the component.
+     - S
+     - A write that leaves a syndrome zero sets the clean bit only if no delta for the
+       component is queued, and the queue of a retiring set is emptied with its last
+       write-back (*Update rules*, *Window*).
+     - bench run ``high_noise``, whose case holds a lane read that a clean bit blind to the
+       queue would have skipped: release 1.1's RTL sends a wrong bit in cycle 2263 of it,
+       and fails the RTL assertion that a lane never skips a component with a queued delta
+       in cycle 2163. No bench case reaches a delta emptied with a retiring set's queue.

@@ -443,9 +443,11 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``presetn`` the register side. Each enters a two-flop
-synchronizer in its own domain, so either may be asserted and released without regard to
-the clocks. A reset that stays low for one full period of its clock is seen for certain, and
-even a core reset of one ``clk`` cycle reaches the register side.
+synchronizer in its own domain, so after power-up either may be asserted and released
+without regard to the clocks. At power-up, ``presetn`` must stay low until ``clk`` has run
+at least three cycles with ``rst_n`` low. A reset that stays low for one full period of its
+clock is seen for certain, and even a core reset of one ``clk`` cycle reaches the register
+side.
 
 If ``rst_n`` is low on the pins in cycles *a* to *b*, the core is in reset in cycles *a* + 2
 to *b* + 2 and ``tx_valid`` is low from cycle *a* + 3. The first row that can be accepted is
@@ -461,8 +463,8 @@ If ``presetn`` is low on the pins in ``pclk`` cycles *a* to *b*, the register si
 in cycles *a* + 2 to *b* + 2 and holds ``apb_ready`` low, so no transfer completes. An access
 whose setup phase falls in the reset waits until it ends, and a setup phase is accepted from
 cycle *b* + 3. An APB reset alone clears every register to its reset value. The core keeps
-decoding and receives the reset value of ``CTRL``, and records that reach the register side
-during the reset, or in the first cycle after it, are lost.
+decoding and receives the reset value of ``CTRL``, and records that the register side would
+take during the reset, or in the first cycle after it (*b* + 3), are lost.
 
 With ``scan_mode`` high both synchronized resets are held inactive. The reset behaviour is
 specified in *Ports and registers*, section Resets, and the registers in the same document,

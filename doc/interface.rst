@@ -2,11 +2,12 @@ Ports and registers
 ===================
 
 The slice has two clock domains. The core runs on ``clk`` at 1.0 GHz and carries the row
-interfaces; the register file runs on ``pclk`` at 100 MHz, asynchronous to ``clk``. Every
-input is sampled on the rising edge of its clock and every output changes on it. Cycle *k*
-is the period between rising edges *k* and *k* + 1: an input is on the pins in cycle *k*
-when it is sampled at edge *k* + 1, and an output is on the pins in cycle *k* when it
-changed at edge *k*.
+interfaces; the register file runs on ``pclk`` at 100 MHz, asynchronous to ``clk``. ``clk``
+may run at any frequency up to 1.0 GHz, and ``pclk`` at 100 MHz. Every input is sampled on
+the rising edge of its clock and every output changes on it. Cycle *k* is the period
+between rising edges *k* and *k* + 1: an input is on the pins in cycle *k* when it is
+sampled at edge *k* + 1, and an output is on the pins in cycle *k* when it changed at edge
+*k*.
 
 Ports
 -----
@@ -50,7 +51,7 @@ Ports
    * - ``tx_start``
      - out
      - clk
-     - the row is row 0 of a block
+     - the row is row 0 of a block. Low while ``tx_valid`` is low.
    * - ``tx_data[110:0]``
      - out
      - clk
@@ -130,11 +131,13 @@ stays high for 128 rows of every block. Columns 111 to 127 carry parity and are 
 Resets
 ------
 
-``rst_n`` and ``presetn`` each pass a two-flop synchronizer in their own domain. If
-``rst_n`` is low on the pins in cycles *a* to *b*, the core is in reset in cycles *a* + 2
-to *b* + 2. ``tx_valid`` is low from cycle *a* + 3, and the first row that can be accepted
-is the one on the pins in cycle *b* + 3. A re-framing row on the pins in cycle *T* acts on
-the decoding window in the same way, so ``tx_valid`` is low from cycle *T* + 3.
+``rst_n`` and ``presetn`` each pass a two-flop synchronizer in their own domain. At
+power-up, ``presetn`` must stay low until ``clk`` has run at least three cycles with
+``rst_n`` low. If ``rst_n`` is low on the pins in cycles *a* to *b*, the core is in reset in
+cycles *a* + 2 to *b* + 2. ``tx_valid`` is low from cycle *a* + 3, and the first row that
+can be accepted is the one on the pins in cycle *b* + 3. A re-framing row on the pins in
+cycle *T* acts on the decoding window in the same way, so ``tx_valid`` is low from cycle
+*T* + 3.
 
 A core reset alone clears the decoding window, framing and the pending record values that
 have not yet been sent to the register side. Events are sent as a record in the cycle after
@@ -148,8 +151,9 @@ it leaves reset with the nominal clocks.
 An APB reset alone clears every register to its reset value. If ``presetn`` is low on the
 pins in ``pclk`` cycles *a* to *b*, the register side is in reset in cycles *a* + 2 to *b* + 2,
 ``apb_ready`` is low there, so no transfer is accepted, and a setup phase is accepted from
-cycle *b* + 3. Records that reach the register side during the reset, or in the first cycle
-after it, are lost. The core keeps decoding and receives ``CTRL``'s reset value.
+cycle *b* + 3. Records that the register side would take during the reset, or in the first
+cycle after it (*b* + 3), are lost; one taken from *b* + 4 on is kept. The core keeps
+decoding and receives ``CTRL``'s reset value.
 
 In scan test mode (``scan_mode`` high) both synchronized resets are held inactive.
 
@@ -181,7 +185,8 @@ bits are not zero, and a write to a read-only register.
      - ``CTRL``
      - RW
      - bit 0 ``retry_en``, reset 1: failing components are retried by the erasure engine.
-       Other bits read 0 and ignore writes.
+       ``retry_en`` = 0 stops failing components from being queued for retry; retries
+       already queued still run. Other bits read 0 and ignore writes.
    * - 0x008
      - ``STATUS``
      - RO
@@ -210,11 +215,14 @@ bits are not zero, and a write to a read-only register.
    * - 0x020
      - ``RETRIES_ISSUED``
      - RO
-     - components queued for an error-and-erasure retry
+     - components queued for an error-and-erasure retry, counted with the record of the set
+       when it retires, so the retries of a set emptied by a core reset or a re-framing are
+       not counted
    * - 0x024
      - ``RETRIES_OK``
      - RO
-     - retries whose result was taken
+     - retries whose result was taken, counted with the record of the set when it retires,
+       so the retries of a set emptied by a core reset or a re-framing are not counted
    * - 0x028
      - ``DEFERRED``
      - RO

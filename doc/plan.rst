@@ -123,7 +123,7 @@ in a hold bank. At row 0 of every block the hold bank takes the accumulate bank,
 holds the complete previous block, and the accumulate bank restarts with row 0. The former
 combines hold entry *j*, which is column *j* of B(e-1), with row *j* of B(e), so component
 *j* of set *e* is written F = 5 cycles after its row entered. A component whose syndrome is
-zero is marked clean.
+zero is marked clean under the update rules below.
 
 The first block after framing, B(0), only loads the column state. Set 0 is never formed and
 B(0) is never sent, so nothing is assumed of the block before it. The first set formed is
@@ -198,13 +198,12 @@ the formation of set *e* in the same memory, fall as follows:
      - RF(e) starts: set *e* - 6 is no longer live; deltas, retries and engine results for
        it are dropped from here on
    * - 128 *e* - 1
-     - the age-5 read of component 127 takes its forwarded delta; the delta queue is
-       emptied at the end of this cycle
+     - the age-5 read of component 127 takes its forwarded delta
    * - 128 *e* + 3
      - last commit decision of set *e* - 6 (component 127)
    * - 128 *e* + 4
      - last write-back of set *e* - 6, and last write of any read-modify-write started in
-       RF(e-1)
+       RF(e-1); the delta queue is emptied at the end of this cycle
    * - 128 *e* + 5
      - the former writes component 0 of set *e*; the retiring set's record is taken from
        the state at the start of this cycle, and reaches the record accumulator in the next
@@ -224,8 +223,9 @@ Update rules
 
 Each metadata memory has one set update unit, which owns its write port. A word holds the
 syndrome in bits [16:0], *e0* in [24:17] and *e1* in [32:25]; the rest is zero. Each unit
-keeps a clean bit for each component, set when a write leaves its syndrome zero, and
-cleared when a write leaves it non-zero or a delta for it is queued.
+keeps a clean bit for each component, set when a write leaves its syndrome zero and no
+delta for it is queued, and cleared when a write leaves it non-zero or a delta for it is
+queued, also in the cycle of a write that leaves it zero.
 
 A memory read in a cycle returns the word before that cycle's write, and a write is seen by
 reads in later cycles.
@@ -251,11 +251,15 @@ reads in later cycles.
    read-modify-write reads in its slot and writes seven cycles later, in the write slot that
    the lane did not use. It never starts on a component within seven slots of the lane's
    current slot, or on one whose earlier read-modify-write has not yet written, so it never
-   overlaps a lane's read of the same word.
+   overlaps a lane's read of the same word. Within seven slots means at most seven slots
+   before or after the lane's slot, counted modulo 128, so components 0 to 6 are within
+   seven slots of slots 121 to 127. A delta may start its read-modify-write in the cycle
+   after the one that queued it.
 6. A result commits only if the flip queues and the neighbour update queues that it needs
-   have room, counted from the queues' state at the start of the cycle. When an update
-   queue holds 14 or more of its 16 entries and the lane wants to read, the unit takes
-   the read slot (a bubble, counted) if it has a delta that it may apply.
+   have room, counted from the queues' state at the start of the cycle. Every delta that a
+   result sends counts against room, also one that would merge into a queued entry. When an
+   update queue holds 14 or more of its 16 entries and the lane wants to read, the unit
+   takes the read slot (a bubble, counted) if it has a delta that it may apply.
 
 A flip at position *q* of component *c* of set *s* changes bit (row *q*, column *c*) of
 B(s-1) and sends syn(128 + *c*) to component *q* of set *s* - 1 if *q* < 128, and changes
@@ -271,10 +275,15 @@ Retries
 ~~~~~~~
 
 A lane whose decoder fails pushes the component, with the word it read, into its own retry
-queue of four entries (full: the retry is dropped and counted). An entry becomes stale when
-its component is modified. Each cycle the erasure engine discards stale heads and heads of
-sets that are no longer live (counted as dropped), and takes the head of the oldest set. Its
-result is decided four cycles later under the rules above.
+queue of four entries (full: the retry is dropped and counted). A failing result that is
+stale is not queued. A queue is full when it holds four entries at the start of the cycle,
+even if the engine takes its head in that cycle. An entry becomes stale when its component
+is modified. Each cycle the erasure engine discards stale heads and heads of sets that are
+no longer live (counted as dropped), and takes the head of the oldest set, and of two heads
+of one set the one in the queue of the lane of the higher age. Its result is decided four
+cycles later under the rules above. A head of a set that is no longer live is dropped and
+counted even when stale; an engine result that is stale is discarded uncounted, even if its
+set is no longer live.
 
 Hard-decision store and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +291,8 @@ Hard-decision store and output
 Four 256 x 128 single-port memories hold eight block slots. Row *j* of B(e) is in memory
 *j* mod 4 at address (*e* mod 8) x 32 + *j* / 4. Relative to *t0*, memory *m* is written by
 the entry in cycles *m* + 3 (mod 4), read by the output in cycles *m* + 1, and free in
-cycles *m* and *m* + 2, where the hard-decision update reads and writes back one row.
+cycles *m* and *m* + 2, where the hard-decision update reads a row in cycles *m* and writes
+it back in cycles *m* + 2.
 The store can therefore apply 128 row updates an epoch. Columns 111 to 127 are never sent,
 so the store writes them as zero and their flips, which still take queue entries, change
 nothing.
@@ -306,12 +316,15 @@ Records
 ~~~~~~~
 
 When a set retires, its record holds the number of components that are not clean and the
-retries issued and taken for it. Records and the event counts travel to the register side
+retries issued and taken for it. A component whose delta is still queued when its set stops
+being live stays not clean, and is counted. Records and the event counts travel to the register side
 as described in *Ports and registers*. An event reaches the record accumulator one cycle
 after it is decided, so events decided in a flush cycle, or in the cycle before one, are not
-counted; framing errors always are. When one result sends several flips to one flip queue,
-or several deltas to one delta queue, they take the lowest free entries in ascending order
-of position.
+counted; framing errors always are. A flush cycle is a cycle in which the core is in reset
+(cycles *a* + 2 to *b* + 2 of a core reset in *Ports and registers*, Resets), or cycle
+*T* + 2 of a re-framing row on the pins in cycle *T*. When one result sends several flips to
+one flip queue, or several deltas to one delta queue, they take the lowest entries that were
+free at the start of the cycle, in ascending order of position.
 
 Clocks, resets and test
 -----------------------
