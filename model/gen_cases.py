@@ -194,6 +194,10 @@ def case_clean(seed):
     return stream, []
 
 
+# seed of the stretch near the decoding threshold, which follows the high-noise blocks
+THRESHOLD_SEED = 226
+
+
 def case_high_noise(seed):
     stream = Stream(seed)
     preamble(stream)
@@ -201,7 +205,8 @@ def case_high_noise(seed):
         stream.block(ber=1.2e-2)
 
     # components turn clean again while deltas still arrive for them
-    for _ in range(2):
+    stream.rng.seed(THRESHOLD_SEED)
+    for _ in range(5):
         stream.block(ber=9e-3)
     for _ in range(12):
         stream.block(info=0)
@@ -958,7 +963,7 @@ def case_retry_flush(seed):
 CASE_TABLE = {
     "workload": (case_workload, 1),
     "clean": (case_clean, 2),
-    "high_noise": (case_high_noise, 229),
+    "high_noise": (case_high_noise, 3),
     "retry": (case_retry, 4),
     "dr3_race": (case_dr3, 5),
     "dr8_deltas": (case_dr8, 6),
