@@ -9,9 +9,8 @@ seven-layer metal stack (no M8, M9, V7 or V8), with ten SRAM macros.
 
 ![layout](runs/layout.png)
 
-The routed layout of release 1.1 (run 24, the same as run 21), 267.0 x 168.5 um, with the four
-hard-decision memories along the south and east edges and the two metadata columns either side
-of the decode channel.
+The routed layout of release 1.2, 267.0 x 168.5 um, with the four hard-decision memories along
+the south and east edges and the two metadata columns either side of the decode channel.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -20,11 +19,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-The RTL is frozen at commit 43f5a2f. Two changes since, commits 9b58e23 and feb743b, rewrite
+The RTL was frozen at commit 43f5a2f. Two changes since, commits 9b58e23 and feb743b, rewrite
 register arrays as vectors and the epoch rotation and table lookups in plain forms, with the
-same function, for the reasons their messages give. Release 1.1 lays the same RTL out again
+same function, for the reasons their messages give. Release 1.1 laid the same RTL out again
 with spare cells, a power grid moved against the bump map and each port's buffer beside its
-pin. The figures are those of its sign-off at commit e674f85, run 24: one `make signoff` in a
+pin. Release 1.2 changes the function at commit bda5fed: a zero write sets a component's clean
+bit only when no delta for it is queued, so that a lane never skips a component whose delta
+waits, and a retiring set's delta queue is emptied with its last write-back, so that such a
+component is counted in the record (*Update rules* of the specification). It lays the block out
+again with release 1.1's flow, floorplan, grid and constraints. Its sign-off is run 25, and
+until its figures land the table below and the integration notes hold release 1.1's. The
+figures that sign-off's record check compares were renewed on release 1.2's layout for the
+size, placement, routing, power and bench checks (``runs/signoff.csv``). The figures are those of its sign-off at commit e674f85, run 24: one `make signoff` in a
 clean clone, whose sign-off step was the release run and which then ran every own check, with
 `make views`, `make check-model` and `make check-views` in the same clone. Its final DEF equals
 run 21's, and the earlier runs 22 and 23 on commit fc6798b gave the same figures
