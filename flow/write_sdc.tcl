@@ -220,9 +220,13 @@ foreach text [concat $source_lines {{}}] {
   if {[dict exists $commands_at $number]} {
     set lines [dict get $commands_at $number]
     if {!$references_named && [lsearch -glob $lines {*-reference_pin*}] >= 0} {
+      set named_corners [lindex $corners end]
+      if {[llength $corners] > 1} {
+        set named_corners "[join [lrange $corners 0 end-1] {, }] and $named_corners"
+      }
       lappend paragraphs [join [list \
         "# Port delays count from the mean clock arrival at the registers. Each names as" \
-        "# its reference pin the register clock pin nearest that mean at [join [lrange $corners 0 end-1] {, }] and [lindex $corners end]."] "\n"]
+        "# its reference pin the register clock pin nearest that mean at $named_corners."] "\n"]
       set references_named 1
     }
     lappend paragraph {*}$lines
