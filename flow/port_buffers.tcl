@@ -82,7 +82,12 @@ foreach port [$block getBTerms] {
 # and keeps the wire's delay in its arcs; with the buffer 60 um from rx_rel[27]
 # it read that input 5.9 ps worse than the block. Beside the pin, the port's
 # net is one short wire and one buffer input.
+#
+# The port's net is dont_touch from here on, since timing repair removes the
+# buffers that it judges unneeded and could leave a port wired straight to its
+# logic.
 set moved 0
+set kept 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$port getName] in $clock_ports || [$port getSigType] in {POWER GROUND}} {
@@ -96,7 +101,12 @@ foreach port [$block getBTerms] {
     continue
   }
   set inst [[lindex $others 0] getInst]
-  if {![is_buffer $inst] || [$inst isFixed]} {
+  if {![is_buffer $inst]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr kept
+  if {[$inst isFixed]} {
     continue
   }
   lassign [port_location $port] x y
@@ -112,3 +122,4 @@ foreach port [$block getBTerms] {
 global_connect
 utl::info FLW 955 "$added ports given a buffer of their own"
 utl::info FLW 959 "$moved port buffers moved beside their pins"
+utl::info FLW 960 "$kept port nets made dont_touch with their buffers"

@@ -27,7 +27,9 @@ pin. Release 1.2 changes the function at commit bda5fed: a zero write sets a com
 bit only when no delta for it is queued, so that a lane never skips a component whose delta
 waits, and a retiring set's delta queue is emptied with its last write-back, so that such a
 component is counted in the record (*Update rules* of the specification). It lays the block out
-again with release 1.1's flow, floorplan, grid and constraints. Its sign-off is run 25, and
+again with release 1.1's floorplan, grid and constraints, and with release 1.1's flow but for
+one change: each port's net is held dont_touch once its buffer stands beside the pin, so that
+no timing repair removes a port's buffer. Its sign-off is run 25, and
 until its figures land the table below and the integration notes hold release 1.1's. The
 figures that sign-off's record check compares were renewed on release 1.2's layout for the
 size, placement, routing, power and bench checks (``runs/signoff.csv``). The figures are those of its sign-off at commit e674f85, run 24: one `make signoff` in a
