@@ -8,7 +8,8 @@ and timing models from that same SPEF. The scripts were first tried on the layou
 copied into a fresh build folder, where ``make final`` found every stage up to date, with the
 parasitics of run 14's sign-off run and the scripts of commit 3cfa262. The sections
 *Parasitics*, *Constraints* and *Timing models on release 1.0's layout* give those figures.
-The section *Release 1.1* gives the figures of the layout that is released, run 21.
+The section *Release 1.1* gives the figures of release 1.1's layout, run 21, and *Run 25:
+release 1.2, the clean-bit mend laid out and signed off*, section *Views*, those of release 1.2.
 
 Parasitics
 ----------

@@ -84,3 +84,15 @@ spare_cells,6c0d5a0,sign-off slack check SS,shift,3443.0,0.0,24.8,8,0,,
 24,e674f85,make signoff with the release run SS,func,30.8,0.0,23.1,56,0,,129120
 24,e674f85,make signoff with the release run FF,func,406.7,0.0,7.9,56,0,,129120
 24,e674f85,make signoff with the release run SS,shift,3478.0,0.0,23.1,56,0,,129120
+25,8630e2a,synthesis,func,,,,,,22150.9,109473
+25,8630e2a,placed and setup repaired,func,31.8,0.0,-9.3,,,,
+25,8630e2a,clock tree and repair,func,21.0,0.0,10.0,,,,
+25,8630e2a,routed and extracted,func,21.1,0.0,-0.7,41,0,,
+25,8630e2a,after the change stage,func,21.1,0.0,10.6,41,0,,
+25,d5441f3,placed and setup repaired,func,31.8,0.0,-9.3,,,,
+25,d5441f3,clock tree and repair,func,20.8,0.0,9.4,,,,
+25,d5441f3,routed and extracted,func,21.9,0.0,-0.0,22,0,,
+25,d5441f3,after the change stage,func,21.9,0.0,10.8,22,0,,
+25,d5441f3,make signoff with the release run SS,func,31.2,0.0,25.0,22,0,,129663
+25,d5441f3,make signoff with the release run FF,func,402.6,0.0,7.4,22,0,,129663
+25,d5441f3,make signoff with the release run SS,shift,3475.1,0.0,25.0,22,0,,129663
