@@ -298,4 +298,5 @@ through the same case.
      - bench run ``high_noise``, whose case holds a lane read that a clean bit blind to the
        queue would have skipped: release 1.1's RTL sends a wrong bit in cycle 2943 of it,
        and fails the RTL assertion that a lane never skips a component with a queued delta
-       in cycle 2728. No bench case reaches a delta emptied with a retiring set's queue.
+       in cycle 2728 (run 25, which signs the mend off as release 1.2). No bench case
+       reaches a delta emptied with a retiring set's queue.

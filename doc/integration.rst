@@ -4,15 +4,15 @@ Integration notes
 ``fecd`` is delivered as a hardened block: one flat level with ten SRAM macros inside, a single
 supply, two clocks and 618 signal pins on three edges. It is built for ASAP7 with a seven-layer
 metal stack and uses every layer up to M7, so the top routes around it and joins its supply
-from the bumps above. Its die is 266.976 x 168.480 um. These notes describe release 1.1, a new
-layout of the same RTL with spare cells, the power grid moved against the bump map and each
-port's buffer beside its pin (run 21). Figures name their run: run 21 for the layout of
-release 1.1, run 20 where a figure was measured on its predecessor, whose floorplan, grid,
-spare cells and placement run 21 keeps byte for byte, runs 22 and 23 for the runs on commit
-fc6798b and run 24 for the release run of commit e674f85, all on the same layout and with the
-same figures, and run 13 for release 1.0's layout, which runs 14 and 15 signed off. The
-ports and registers are specified in *Ports and registers*, and the block itself in
-*Simplon-FECD slice*.
+from the bumps above. Its die is 266.976 x 168.480 um. These notes describe release 1.2, which
+mends the clean-bit rule of the set update units (*Simplon-FECD slice*, Update rules) and lays
+the block out again with release 1.1's floorplan, pins, power grid, spare cells and
+constraints, holding each port's net dont_touch so that no repair removes its buffer.
+Release 1.2 is signed off at commit d5441f3 (run 25), and its figures are run 25's unless
+another run is named. Figures of run 21 are those of release 1.1's layout, with
+the same floorplan and grid, where they were not measured again, and run 13 is release 1.0's
+layout. The ports and registers are specified in *Ports and registers*, and the block itself
+in *Simplon-FECD slice*.
 
 Views
 -----
@@ -105,9 +105,9 @@ The helper picks the register clock pin whose arrival lies nearest the mean at t
 that its session holds. The project's port check and sign-off time one corner a session, and
 each file here is written from a session of its own corner in the same way. Many registers lie
 within a fraction of a picosecond of the mean, so sessions of different tools may name
-different ones: sign-off's timing of run 23 named ``u_entry.column[73].u_col.hold_complement[26]``
-and ``u_regs.counter[1][21]`` at SS. On the layout of release 1.1 (run 21) the files of both
-modes name, for ``clk`` and ``pclk``:
+different ones: sign-off's timing of run 25 named
+``u_entry.u_row_pair.group_rel0_q[3]`` and ``u_regs.counter[9][13]`` at SS. On the layout of
+release 1.2 the files of both modes name, for ``clk`` and ``pclk``:
 
 .. list-table::
    :header-rows: 1
@@ -116,33 +116,27 @@ modes name, for ``clk`` and ``pclk``:
      - ``clk`` reference register
      - ``pclk`` reference register
    * - SS
-     - ``u_entry.column[3].u_col.hold_complement[23]``
-     - ``u_regs.counter[5][7]``
+     - ``u_regs.record_sum[2][9]``
+     - ``u_regs.counter[9][13]``
    * - TT
-     - ``u_entry.column[57].u_col.hold_complement[29]``
-     - ``u_regs.counter[1][12]``
+     - ``u_set_upd[1].u_set_upd.queue_delta[11][1]``
+     - ``u_regs.counter[0][13]``
    * - FF
-     - ``u_entry.column[85].u_col.hold_complement[22]``
-     - ``u_regs.counter[4][24]``
+     - ``u_set_upd[1].u_set_upd.queue_delta[9][7]``
+     - ``u_regs.counter[9][1]``
 
-Release 1.1 is signed off at commit e674f85, whose ``make views`` writes the files above, one
-for each mode and corner, each from a session of its corner alone (run 24). An earlier commit
-of the same layout, fc6798b, wrote one SDC for each mode for all three corners, naming the
-register nearest the mean at SS, TT and FF together (``u_set_upd[5].u_set_upd.clean[12]`` and
-``u_regs.counter[4][22]``). That register is not the one that a session of SS alone picks, and
-``make check-views`` found the port figures at SS up to 1.4 ps from the port check's with
-those files, beyond the 1 ps the check allows (*Hand-off views*). Take the constraints from
-the release commit's ``make views``.
+Take the constraints from the release commit's ``make views``. One file for all three corners
+would name the register nearest the mean at SS, TT and FF together, which is not the one that a
+session of SS alone picks. On release 1.1's layout such files put the port figures at SS up to
+1.4 ps from the port check's, beyond the 1 ps that ``make check-views`` allows (*Hand-off
+views*).
 
 ``make check-views`` times the views' netlist, SPEF and SDCs with the kit's libraries alone, in
 both modes at SS and FF, beside the project's port check on the routed layout with sign-off's
 parasitics. It fails where a port group's worst setup or hold differs by more than 1 ps, where
 a figure is missing, or where a views SDC holds anything but plain SDC commands.
-Every port group lay within 0.9 ps in both modes at SS and FF on the layout of release 1.1,
-in run 21's build and in the release run's clean clone (run 24), with the same figures: within
-0.1 ps at SS and up to 0.9 ps at FF, where the ``clk`` groups move by 0.8 to 0.9 ps. With the
-single file of each mode of commit fc6798b, the ``clk`` groups lay 1.3 to 1.4 ps off at SS
-(*Hand-off views*).
+On the layout of release 1.2 every port group lay within 0.3 ps in both modes at SS and FF
+(run 25), within 0.2 ps at SS.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -179,7 +173,7 @@ its abstract and model with the same constraints. In the wrapper the port delays
 arrival at the block's reference register that the block measured (see Port budgets). The
 check fails where a port group's worst setup or hold slack differs from the block's by more
 than 5 ps, and reports each group's largest difference over the three corners. That
-difference is the model's tolerance for the group. On the layout of release 1.1 (run 21),
+difference is the model's tolerance for the group. On the layout of release 1.2 (run 25),
 with the views' SPEF equal to sign-off's, it was:
 
 .. list-table::
@@ -192,25 +186,25 @@ with the views' SPEF equal to sign-off's, it was:
      - -0.1 ps
      - hold at FF
    * - ``tx_``
-     - -0.4 ps
-     - setup at SS
+     - -0.3 ps
+     - hold at SS
    * - ``apb_`` inputs
-     - -0.5 ps
+     - -0.3 ps
      - hold at SS
    * - ``apb_`` outputs
-     - -1.0 ps
-     - setup at SS
+     - -0.8 ps
+     - setup at TT
    * - ``scan_en``, ``scan_in``
-     - -0.4 ps
-     - hold at SS
+     - -0.8 ps
+     - setup at FF
    * - ``scan_out``
-     - -0.6 ps
+     - -0.5 ps
      - setup at SS
    * - ``rst_n``
-     - +277.3 ps (bound -5 to +326.9)
+     - +289.6 ps (bound -5 to +329.2)
      - setup at SS
    * - ``presetn``
-     - +54.6 ps (bound -5 to +80.5)
+     - +65.3 ps (bound -5 to +89.8)
      - setup at SS
 
 On the layout of release 1.0, with the same SPEF, the ``rx_`` group missed: the model read
@@ -220,7 +214,7 @@ saw all of it, while in the block the wire's resistance shielded part of it, and
 delay sat in the setup arc as well. Release 1.1 puts each port's buffer beside its pin (run
 21, *Simplon-FECD slice*, Floorplan), so that the wire lies behind the buffer, inside the
 arcs, and the pin carries one buffer input. The largest difference of any group fell from 5.9
-to 1.0 ps (*Hand-off views*).
+to 1.0 ps (*Hand-off views*), and on release 1.2's layout it is 0.8 ps.
 
 The two resets are bounded apart. The block bounds them by
 ``set_max_delay -ignore_clock_latency``, which leaves the capturing synchronizer's clock
@@ -236,8 +230,8 @@ Pins
 
 Signal pins are 0.024 um wide and reach 0.084 um into the die from its edge, centred on the
 routing tracks of their layer (offset 0.012 um, pitch 0.048 um on M4 and M5). Coordinates are
-pin centres from the block's origin, its lower left corner, on the layouts of runs 20 and 21,
-whose floorplans are equal. Within
+pin centres from the block's origin, its lower left corner, on the layouts of runs 20, 21 and
+25, whose floorplans and abstracts are equal. Within
 each row the pins are spread evenly between the two ends given, and snapped to the tracks.
 
 .. list-table::
@@ -292,7 +286,7 @@ memories' clock pins join the register tree. ``pclk`` has a small tree of its ow
 registers of the APB side. The specification allows 350 ps of insertion from the ``clk`` pin
 and 80 ps of skew, and requires the port registers within 30 ps of the mean arrival.
 
-Insertion delay from the clock pin on the layout of release 1.1 (run 22), in ps:
+Insertion delay from the clock pin on the layout of release 1.2 (run 25), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -303,39 +297,39 @@ Insertion delay from the clock pin on the layout of release 1.1 (run 22), in ps:
      - mean arrival (sign-off)
      - port register farthest from the mean (sign-off)
    * - ``clk``, SS
-     - 297.7 to 320.6
-     - 298.9
-     - 311.9, mean + 13.0 (``u_out.tx_data[96]``)
+     - 300.2 to 328.5
+     - 302.5
+     - 316.2, mean + 13.7 (``u_out.tx_data[28]``)
    * - ``clk``, TT
-     - 234.2 to 259.1
-     - 236.6
-     - 251.6, mean + 14.9
+     - 234.6 to 262.0
+     - 239.4
+     - 253.2, mean + 13.8 (``u_set_upd[4].u_set_upd.clean[57]``)
    * - ``clk``, FF
-     - 198.9 to 228.0
-     - 203.7
-     - 220.7, mean + 17.0 (``u_out.tx_data[69]``)
+     - 199.5 to 227.2
+     - 206.0
+     - 220.2, mean + 14.2 (``u_set_upd[4].u_set_upd.clean[57]``)
    * - ``pclk``, SS
-     - 70.4 to 72.7
-     - 69.0
-     - 67.6, mean - 1.4 (``u_regs.counter[0][24]``)
+     - 79.9 to 81.7
+     - 78.5
+     - 79.4, mean + 0.9 (``u_regs.counter[2][16]``)
    * - ``pclk``, TT
-     - 52.7 to 55.3
-     - 52.5
-     - 50.9, mean - 1.6
+     - 60.8 to 62.5
+     - 60.1
+     - 60.9, mean + 0.8
    * - ``pclk``, FF
-     - 43.0 to 45.7
-     - 43.4
-     - 41.7, mean - 1.7
+     - 50.2 to 52.1
+     - 50.0
+     - 50.9, mean + 0.9 (``u_regs.last_issued[9]``)
 
 The ranges are the late arrival at every register and memory clock pin without derates, from
-the project's clock tree check with sign-off's parasitics (run 22). The mean arrivals and the
-port registers are from sign-off's clock check of run 23, which counts 529 port registers on
-``clk`` and 384 on ``pclk``. The two come from different tools' reports, and for ``pclk`` they
-do not line up exactly: sign-off's port register lies 1.3 to 2.8 ps below the earliest
-arrival that the own check lists, and its mean within 1.4 ps of that arrival. The views' SPEF equals sign-off's, so ``make check-model``
-measures sign-off's means too (298.9, 236.6 and 203.7 ps for ``clk``). The views of release
-1.0 took their SPEF from another extraction, on which the means were 4.7 to 4.8 ps lower for
-``clk`` and 0.2 to 0.4 ps lower for ``pclk`` (run 13).
+the project's clock tree check with sign-off's parasitics. The mean arrivals and the port
+registers are from sign-off's clock check, which counts 529 port registers on ``clk`` and 384
+on ``pclk``. The two come from different tools' reports, and for ``pclk`` they do not line up
+exactly: sign-off's mean lies 0.2 to 1.4 ps below the earliest arrival that the own check
+lists. The views' SPEF equals sign-off's, so ``make check-model`` measures sign-off's means
+too (302.5, 239.4 and 206.0 ps for ``clk``). The views of release 1.0 took their SPEF from
+another extraction, on which the means were 4.7 to 4.8 ps lower for ``clk`` and 0.2 to 0.4 ps
+lower for ``pclk`` (run 13).
 
 The top's clock should reach the ``clk`` pin so that its own registers that talk to the
 block are clocked at the pin's arrival plus the block's mean arrival, since the port budgets
@@ -411,7 +405,7 @@ port delays go on ``-clock clk`` and ``-clock pclk`` as fixed delays, as in the 
 ``make check-model``. Every ``-max`` delay takes the reference register's late arrival and
 every ``-min`` delay its early one, added to an input delay and subtracted from an output
 delay. At the register that sign-off names at each corner, from the views' SPEF (which equals
-sign-off's) on the layout of release 1.1 (run 21, ``make check-model``), these arrivals are,
+sign-off's) on the layout of release 1.2 (run 25, ``make check-model``), these arrivals are,
 in ps:
 
 .. list-table::
@@ -421,14 +415,14 @@ in ps:
      - ``clk`` reference register, early / late
      - ``pclk`` reference register, early / late
    * - SS
-     - 275.8 / 321.9
-     - 62.6 / 75.5
+     - 280.7 / 324.2
+     - 72.2 / 84.8
    * - TT
-     - 219.2 / 254.1
-     - 47.9 / 57.2
+     - 223.0 / 255.9
+     - 55.4 / 64.7
    * - FF
-     - 189.9 / 217.5
-     - 39.8 / 47.0
+     - 192.0 / 220.0
+     - 46.3 / 53.7
 
 The views delivered with release 1.0 took their SPEF from the router's own extraction with
 the seven-layer rules, which reads 15% more capacitance than sign-off's, and copied the
@@ -436,7 +430,7 @@ constraints with their call of the helper. Timed on that SPEF, the block's hold 
 better than sign-off's by 2.2 to 3.6 ps: ``rx_`` inputs 11.4 ps against 9.2, ``apb_`` inputs
 25.8 against 23.6 and ``apb_`` outputs 72.5 against 68.9, with the mean ``clk`` arrival 4.7 ps
 earlier. The fixed arrivals of release 1.0's notes came from the same SPEF (``clk`` at SS
-277.1 / 320.4). These figures hold for release 1.0's layout only; a top takes release 1.1
+277.1 / 320.4). These figures hold for release 1.0's layout only; a top takes release 1.2
 with the figures above and its own views.
 
 Resets
@@ -474,8 +468,7 @@ Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``. The figures are sign-off's power and
-drop checks on the final layout of release 1.1 (run 21, ``--only power,ir``); the release run
-23 gave the same figures. Run 20 gave the same drops and 116.1 mW.
+drop checks on the final layout of release 1.2 (run 25).
 
 .. list-table::
    :header-rows: 1
@@ -484,26 +477,26 @@ drop checks on the final layout of release 1.1 (run 21, ``--only power,ir``); th
      - value
      - run
    * - power at TT on the workload
-     - 116.0 mW
-     - 21
+     - 116.3 mW
+     - 25
    * - memories
      - 72.5 mW
-     - 21
+     - 25
    * - sequential cells
      - 21.7 mW
-     - 21
+     - 25
    * - combinational cells
-     - 12.1 mW
-     - 21
+     - 12.4 mW
+     - 25
    * - clock network (tree buffers and clock gates)
-     - 9.6 mW
-     - 21
+     - 9.7 mW
+     - 25
    * - static drop, ``VDD``
-     - 1.96% (13.7 mV), at ``u_hd_ram[3]``
-     - 21
+     - 2.10% (14.7 mV), at a cell of the hard-decision update at (239.4, 2.4) um
+     - 25
    * - static drop, ``VSS``
-     - 2.30% (16.1 mV), at ``u_set_ram[1]``
-     - 21
+     - 2.28% (16.0 mV), at ``u_set_ram[1]``
+     - 25
 
 The memories' 72.5 mW has two parts, as sign-off's power report of every instance shows.
 Their Liberty views give 44.5 mW on the workload. Each memory clock pin takes 1.345 pJ an edge
@@ -511,8 +504,8 @@ in those views, and the 128 x 64 memories have two (read and write), so each of 
 256 x 128 memories draws 2.84 to 2.88 mW and each of the six 128 x 64 memories 5.51 to
 5.52 mW, 0.13 mW of it leakage. Sign-off then adds the figure that the specification takes for
 each instance, 4 mW for a 256 x 128 memory and 2 mW for a 128 x 64 memory, 28.0 mW in all. The
-added part is not in the report's internal, switching and leakage power (71.8, 14.5 and
-1.7 mW, 88.0 mW together, run 21). Neither part is measured on a real memory, so the total and the
+added part is not in the report's internal, switching and leakage power (71.8, 14.8 and
+1.7 mW, 88.3 mW together, run 25). Neither part is measured on a real memory, so the total and the
 drop are estimates. The activity comes from a simulation without cell delays, so glitch power
 is left out.
 
@@ -553,17 +546,21 @@ Drop budget
 
 The static drop above is measured from ideal sources at those feed points, at TT (0.70 V).
 The specification allows 3% on each rail, and drops at the two levels add, so the block leaves
-the bumps, the package and the top 1.04% (7.3 mV) of ``VDD`` and 0.70% (4.9 mV) of ``VSS``
-(runs 20 and 21). Release 1.1 aimed at 2.0% per rail, which would leave 1.0% on each. ``VDD`` meets it;
-``VSS`` misses it by 2.1 mV after three attempts (runs 17 to 19), because the middle memory of
-each metadata column lies about 24 um from the nearest ``VSS`` bump row. The top must budget
-its own ``VSS`` drop against 0.70%.
+the bumps, the package and the top 0.90% (6.3 mV) of ``VDD`` and 0.72% (5.0 mV) of ``VSS``
+(run 25). Release 1.1 aimed at 2.0% per rail, which would leave 1.0% on each, and met it on
+``VDD`` (1.96%, run 21). On the same grid release 1.2 misses it on both rails. ``VDD`` misses
+it by 0.7 mV at cells of the hard-decision update by the south edge, about 33 um south of the
+nearest ``VDD`` bump. ``VSS`` misses it by 2.0 mV, as in every attempt of release 1.1 (runs 17
+to 19), because the middle memory of each metadata column lies about 24 um from the nearest
+``VSS`` bump row. The top must budget its own drop against 0.90% on ``VDD`` and 0.72% on
+``VSS``.
 
 Sign-off's figure takes the memories at their Liberty power plus the specification's figures,
 72.5 mW for the ten against the specification's 28.0 mW, and stays the conservative figure.
 With the memories at the specification's figures alone the layout tool's static analysis
-(``make drop-model`` with ``DROP_KEEP_GRID=1 MEMORY_POWER=specification``, on run 21's final
-layout with its sign-off power of every other instance, 71.5 mW in all) reads 12.0 mV (1.72%)
+(``make drop-model`` with ``DROP_KEEP_GRID=1 MEMORY_POWER=specification``, on release 1.1's
+final layout of run 21 with its sign-off power of every other instance, 71.5 mW in all, and
+not run again on release 1.2's) reads 12.0 mV (1.72%)
 on ``VDD``, at the east end of the hard-decision band, and 9.1 mV (1.30%) on ``VSS``. That is
 an estimate from a model that reads higher than sign-off: on the same layout with sign-off's
 power it gives 18.0 and 16.8 mV where sign-off gives 13.7 and 16.1 mV. Scaled by that ratio,
@@ -594,8 +591,8 @@ phase was simulated.
 
 The library's scan flop has only an inverted output, so every flop inverts. A chain of odd
 length delivers the complement of what was shifted in, and a chain of even length delivers it
-true. The wires of every chain carry an even number of inverters (0 to 74 on release 1.1's
-layout, run 22), so the flops alone set the polarity.
+true. The wires of every chain carry an even number of inverters (0 to 36 on release 1.2's
+layout, run 25), so the flops alone set the polarity.
 
 .. list-table::
    :header-rows: 1
@@ -618,19 +615,20 @@ layout, run 22), so the flops alone set the polarity.
      - true
 
 The lengths and polarities are those that the shift simulation of the final netlist read in
-run 22 (``make scan-sim``), as in run 13. Every one of the 19,465 flops is on a chain; the
-135 spare flops are on none.
+run 25 (``make scan-sim``), as in runs 13 and 22. Every one of the 19,465 flops is on a chain;
+the 128 spare flops are on none.
 
 Spare cells
 -----------
 
-The block carries 135 spare groups for a later metal-only change. Their cells are named
+The block carries 128 spare groups for a later metal-only change. Their cells are named
 ``spare_<group>_<type>_<k>``, with the group's tie cell ``spare_<group>_tie``, and lie on a
-regular grid over the logic rows (21.6 um apart) and twice as dense over the register block,
+regular grid over the logic rows (22.6 um apart) and twice as dense over the register block,
 the scheduler with its commit arbiter and the output unit. Each group holds two NAND2, two
 NOR2, two inverters, a buffer, an AO22 (with an inverter, a 2:1 multiplexer, since the library
-has none), an XOR2 and a scan flop, all LVT, 1,485 cells and 165.3 um2 in all (0.94% of the
-cell area, run 21). Their inputs are tied low through one tie cell a group and their outputs
+has none), an XOR2 and a scan flop, all LVT, 1,408 cells and 156.8 um2 in all (0.88% of the
+cell area, run 25). The grid's pitch follows the placed cell area, so the count differs from
+release 1.1's 135 groups. Their inputs are tied low through one tie cell a group and their outputs
 are open. The gates, tie cells and tie nets are dont_touch and fixed. Each spare flop is
 clocked from ``clk`` as a sink of the tree, with data, scan input and scan enable tied low, and
 is on no scan chain, so its clock pin loads the tree and the top sees it only in the clock
@@ -641,7 +639,7 @@ Layers
 ------
 
 The block uses M1 to M7: M1 and M2 for the cell rails, M2 to M7 for signals, and M5, M6 and M7
-for power straps. It has no shape on M8, M9, V7 or V8 (run 20). Its pins are on M4 on the west
+for power straps. It has no shape on M8, M9, V7 or V8 (run 25). Its pins are on M4 on the west
 and east edges and on M5 on the north edge, and its supply pins are the M7 straps. The
 abstract obstructs M1 to M7 over the whole die, so the top may not route over the block. The
 top reaches the signal pins at the die edge and joins the supply through the bumps on the M7
@@ -676,12 +674,12 @@ Not checked:
 
 Open items and limits that stay with the release:
 
-- The worst hold slack at FF is +7.9 ps in sign-off (run 23). The thinnest port hold margins
-  at FF are those of ``scan_in[15]`` on ``pclk``, +10.9 ps, the ``rx_`` inputs, +11.8 ps, and
-  the core scan inputs, +14.2 ps, in the project's port check of run 22 with sign-off's
+- The worst hold slack at FF is +7.4 ps in sign-off (run 25). The thinnest port hold margins
+  at FF are those of ``scan_in[15]`` on ``pclk``, +11.5 ps, the ``rx_`` inputs, +12.7 ps, and
+  the core scan inputs, +13.6 ps, in the project's port check of run 25 with sign-off's
   parasitics. The top must not let an input change before the mean clock arrival at the
   block's registers, which is what the minimum budget of 0 ps means.
-- The ``VSS`` drop leaves 0.70% of the supply to the bumps, the package and the top, under the
-  1.0% that release 1.1 aimed at (runs 20 to 23, Drop budget).
+- The drop leaves 0.90% of ``VDD`` and 0.72% of ``VSS`` to the bumps, the package and the top,
+  under the 1.0% that release 1.1 aimed at (run 25, Drop budget).
 - The timing models were not written for the ``shift`` mode separately. They carry the scan
   ports' arcs from the functional constraints with ``scan_en`` free.

@@ -511,7 +511,8 @@ the north-east corner. Every signal port has one buffer between it and the logic
 buffer stands beside its pin from the clock tree on, so that the wire to the logic lies
 behind it: the pin then loads the top with one buffer input, and a timing model of the
 block, which puts a port's net capacitance on its pin as one figure, reads the port as the
-block does.
+block does. From then on the port's net is dont_touch, so that timing repair may size the
+buffer but never removes it.
 
 Clock tree
 ----------
